@@ -1,0 +1,339 @@
+Cochabamba-RXFE interface
+=========================
+
+This note gives what is seen at the ports and registers of ``rxfe``. The
+arithmetic and the cycle rules behind them are in the Cochabamba-RXFE
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Description
+   * - ``adc_clk``
+     - in
+     - 1
+     - west
+     -
+     - AFE sample clock, forwarded with the samples
+   * - ``rst_adc_n``
+     - in
+     - 1
+     - west
+     - async
+     - adc domain reset, active low
+   * - ``afe_data``
+     - in
+     - 48
+     - west
+     - ``adc_clk``
+     - four 12-bit samples, oldest in bits 11:0. Changes 1.2 to 5.2 ns after
+       ``adc_clk`` at the pins
+   * - ``ref_data``
+     - in
+     - 20
+     - south
+     - ``clk_core``
+     - reference pair, even sample in bits 9:0. Input delay 0 to 4.2 ns
+   * - ``ref_sym``
+     - in
+     - 1
+     - south
+     - ``clk_core``
+     - marks the reference pair that starts a symbol's extension
+   * - ``fft_data``
+     - out
+     - 32
+     - east
+     - ``clk_core``
+     - output pair, even sample in bits 15:0. Output delay 0 to 4.7 ns
+   * - ``fft_valid``
+     - out
+     - 1
+     - east
+     - ``clk_core``
+     - high for the 2,048 body pairs of a symbol
+   * - ``fft_sym``
+     - out
+     - 1
+     - east
+     - ``clk_core``
+     - high with the first body pair
+   * - ``clk_core``
+     - in
+     - 1
+     - north
+     -
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - north
+     - async
+     - core domain reset, active low
+   * - ``clk_cfg``
+     - in
+     - 1
+     - north
+     -
+     - register port clock, 20 MHz
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - north
+     - async
+     - register port reset, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - north
+     - ``clk_cfg``
+     - request level
+   * - ``cfg_we``
+     - in
+     - 1
+     - north
+     - ``clk_cfg``
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 8
+     - north
+     - ``clk_cfg``
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - north
+     - ``clk_cfg``
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - north
+     - ``clk_cfg``
+     - acknowledge level
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - north
+     - ``clk_cfg``
+     - read data, valid while ``cfg_ack`` is high after a read
+   * - ``cfg_irq``
+     - out
+     - 1
+     - north
+     - ``clk_cfg``
+     - interrupt, high while any enabled status flag is set
+   * - ``scan_clk``
+     - in
+     - 1
+     - north
+     -
+     - tester clock, shift only
+   * - ``test_mode``
+     - in
+     - 1
+     - north
+     - static
+     - 1 in shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - ``scan_clk``
+     - 1 in shift
+   * - ``scan_in``
+     - in
+     - 8
+     - north
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - north
+     - ``scan_clk``
+     - chain outputs, driven only while ``test_mode`` and ``scan_en`` are both
+       high, zero otherwise
+
+Inputs are sampled on the rising edge of their clock and outputs change after
+it. Port budgets are 40% of the clock period on the register port and on scan.
+
+Register port
+-------------
+
+The port is a four-phase handshake in ``clk_cfg``. The host drives
+``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` and raises ``cfg_req``, holding all
+four until ``cfg_ack`` rises. The block raises ``cfg_ack`` when the access has
+been made in the core, with ``cfg_rdata`` valid for a read. The host then lowers
+``cfg_req``, and the block lowers ``cfg_ack``. The host must not raise
+``cfg_req`` again before ``cfg_ack`` is low. ``cfg_rdata`` holds its value until
+the next read completes.
+
+A write to an unmapped address is ignored, and a read of one returns zero. Both
+are acknowledged. The acknowledge comes 4 to 8 ``clk_cfg`` cycles after the
+request, or later while a rank read waits for the rank engine or while
+``rst_core_n`` is asserted.
+
+Registers
+---------
+
+Word addresses. Unlisted bits read as zero and are ignored on write. RW fields
+marked "pending" take effect at the next ``ref_sym``, and reads return the
+pending value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x52584645
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - RW, pending
+     - 0
+     - bit 0 ``LMS_EN``; bits 8+c ``CL_EN[c]``, cluster c enabled
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - sticky flags, cleared by writing 1: bit 0 ``FIFO_UNDERFLOW``, bit 1
+       ``FIFO_OVERFLOW``, bit 2 ``SWEEP_DONE``, bit 3 ``CFG_REFUSED``, bit 4
+       ``SYM_ERROR``, bit 5 ``RX_GAP``. Read-only levels: bit 8
+       ``FIFO_STARTED``, bit 9 ``SWEEP_BUSY``, bit 10 ``SWEEP_ARMED``
+   * - 0x03
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - bits 5:0 enable the sticky flags of ``STATUS`` onto ``cfg_irq``
+   * - 0x04
+     - ``FIFO_OFFSET``
+     - RO
+     - 0
+     - bits 15:0, (C - j) mod 2^16 of the current start; zero until started
+   * - 0x05
+     - ``LMS_CFG``
+     - RW, pending
+     - 12
+     - bits 4:0 ``LMS_MU``, step 2^-MU
+   * - 0x06
+     - ``WIN_CFG``
+     - RW, pending
+     - 0
+     - bits 10:0 ``EXT_LEN`` (bit 0 ignored), bits 19:16 ``WIN_LOG2`` (0 off,
+       1 to 10). Refused if ``WIN_LOG2`` > 10 or 2^``WIN_LOG2`` > ``EXT_LEN``
+       with ``WIN_LOG2`` non-zero, or ``EXT_LEN`` > 1024
+   * - 0x07
+     - ``SEARCH_CFG``
+     - RW
+     - 0xA1FF0000 (first 0, last 511, length 2^10)
+     - bits 8:0 ``FIRST_WIN``, bits 24:16 ``LAST_WIN``, bits 31:28
+       ``LEN_LOG2``. Refused if ``FIRST_WIN`` > ``LAST_WIN`` or ``LEN_LOG2``
+       is outside 10 to 15. Sampled when a sweep starts
+   * - 0x08
+     - ``SEARCH_CMD``
+     - WO
+     -
+     - bit 0 ``START`` arms a sweep for the next ``ref_sym`` (a sweep in
+       progress ends without done), bit 1 ``STOP`` ends an armed or running
+       sweep without done. ``STOP`` wins when both are written
+   * - 0x09
+     - ``RANK_COUNT``
+     - RO
+     - 0
+     - bits 6:0, entries in the rank list
+   * - 0x10 + 4c
+     - ``CL_DELAY[c]``
+     - RW, pending
+     - 24
+     - bits 10:0, first-tap delay D of cluster c. Refused outside 22 to 2,045
+   * - 0x11 + 4c + k
+     - ``COEF[c][k]``
+     - RW
+     - 0
+     - bits 15:0 coefficient of tap k (0 to 2), sign-extended on read. Written
+       at once, not pending
+   * - 0x80 + 2e
+     - ``RANK_LO[e]``
+     - RO
+     - 0
+     - entry e (0 to 63): bits 10:0 delay, bit 31 sign (1 for a negative
+       correlation). Copies the whole entry into the holding register
+   * - 0x81 + 2e
+     - ``RANK_HI[e]``
+     - RO
+     - 0
+     - bits 25:0 magnitude from the holding register, whatever e is
+
+Cluster registers exist for c below ``NUM_CLUSTERS``. Addresses 0x10 to 0x23
+are reserved for five clusters, and those of absent clusters are unmapped.
+
+A refused write leaves the register unchanged and sets ``CFG_REFUSED``. Rank
+entries at or beyond ``RANK_COUNT`` read as zero.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - register write to a coefficient and LMS update of it at the same edge
+     - the register write wins, the LMS result is dropped
+   * - register write to a coefficient while the LMS runs, at other edges
+     - order is free: the coefficient then adapts on from the written value
+   * - rank read during an insertion
+     - the read waits for the end of the current memory step (at most three
+       cycles) and returns the entry as it stands. ``RANK_HI`` always belongs
+       to the entry of the last ``RANK_LO`` read
+   * - two writes to a pending register before ``ref_sym``
+     - the last one takes effect
+   * - ``SEARCH_CMD.START`` while a sweep runs
+     - the running sweep ends without done, and a new one is armed
+   * - W1C of a flag at the edge that sets it
+     - the flag stays set
+   * - ``ref_sym`` inside a symbol
+     - ignored, ``SYM_ERROR`` set
+   * - a request while ``rst_core_n`` is asserted
+     - waits, and is carried out after the reset ends
+   * - a request in flight when ``rst_cfg_n`` asserts
+     - carried out exactly once or not at all. ``cfg_ack`` is low during the
+       reset and no request is accepted until it has ended
+   * - a request in flight when ``rst_core_n`` asserts
+     - carried out after the reset ends, on the reset values
+   * - first access after any reset
+     - accepted in the first cycle after the reset ends, and acknowledged when
+       the core has left reset
+
+Status flags and interrupt
+--------------------------
+
+``cfg_irq`` is the OR of the sticky flags of ``STATUS`` masked by ``IRQ_EN``,
+synchronized into ``clk_cfg``. It is low while ``rst_cfg_n`` or ``rst_core_n``
+is asserted, because the flags clear with the core reset.
+
+Test ports
+----------
+
+In func ``test_mode`` and ``scan_en`` are low and ``scan_clk`` may be stopped.
+In shift both are high, the eight chains shift on ``scan_clk`` from
+``scan_in[k]`` to ``scan_out[k]``, and every flip-flop except the OCC control
+flip-flops is in a chain. In capture ``scan_en`` is low and the OCCs issue one
+launch and one capture pulse of each fast clock. The tester protocol is in the
+specification.

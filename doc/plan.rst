@@ -1,0 +1,540 @@
+Cochabamba-RXFE specification
+=============================
+
+Cochabamba-RXFE is the receive front end and reflection canceller of one G.fast
+coax port. It takes four 12-bit AFE samples per ``adc_clk`` cycle, halves the
+rate in a half-band decimator, crosses into ``clk_core`` through an elastic
+FIFO, subtracts the estimated reflections of the port's own transmit signal,
+folds the cyclic-extension head into the symbol tail and streams two 16-bit
+samples per ``clk_core`` cycle to the FFT block. It is one hardened level,
+``rxfe``, on IHP SG13G2, which the chip places four times.
+
+This document is the specification. Ports and registers are in the interface
+document (Cochabamba-RXFE interface). The bit-exact model in ``model/``
+implements the arithmetic and the cycle rules given here.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``adc_clk`` and ``clk_core``
+     - 105.984 MHz (9.435 ns), same reference, unknown phase
+   * - ``clk_cfg``
+     - 20 MHz (50 ns), asynchronous
+   * - ``scan_clk``
+     - 25 MHz (40 ns), shift only
+   * - AFE input
+     - 423.936 MS/s, four 12-bit samples per ``adc_clk`` cycle
+   * - Decimated and output rate
+     - 211.968 MS/s, one pair of samples per cycle
+   * - Reference
+     - one pair of 10-bit samples per ``clk_core`` cycle
+   * - History depth
+     - 1,024 pairs (2,048 samples, 9.66 us) per memory
+   * - Symbol
+     - 4,096 samples (2,048 pairs) plus an extension of up to 1,024 samples
+   * - ``NUM_CLUSTERS``
+     - 4 (3 to 5 allowed), three taps each
+
+Sample index *s* counts samples on the reference's time base. Pair *p* holds
+samples 2p (even, low bits) and 2p+1 (odd, high bits).
+
+Number formats
+--------------
+
+All samples and coefficients are two's complement. Rounding is "add half and
+shift right arithmetically", written rnd(v, n) = (v + 2^(n-1)) >>> n, with
+rnd(v, 0) = v. sat16(v) clamps to -32768..32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale
+   * - AFE sample x
+     - 12
+     - AFE LSB
+   * - Decimated sample y, error e, output o
+     - 16
+     - 1/16 AFE LSB (y = 16 x at DC)
+   * - Reference sample r
+     - 10
+     - reference LSB
+   * - Coefficient c
+     - 16
+     - 1/256 decimated LSB per reference LSB
+   * - Product c r
+     - 26
+     - full precision
+   * - Echo sum over all taps of a lane
+     - 30
+     - full precision, rounded once by rnd(., 8)
+
+Half-band decimator
+-------------------
+
+The filter has 31 taps. Its centre tap is 1/2 and only odd offsets from the
+centre are non-zero. Coefficients are integers on a scale of 2^16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset from centre
+     - 0
+     - ±1
+     - ±3
+     - ±5
+     - ±7
+     - ±9
+     - ±11
+     - ±13
+     - ±15
+   * - h
+     - 32768
+     - 20671
+     - -6400
+     - 3303
+     - -1865
+     - 1041
+     - -541
+     - 245
+     - -70
+
+The side coefficients sum to 16384, so the DC gain is exactly 1. The set is a
+least-squares fit of a flat passband from 0 to 0.2 fs (0 to 84.8 MHz at
+fs = 423.936 MHz). Passband ripple is 0.047 dB and the stopband from 0.3 fs
+(127.2 MHz) is below -48.8 dB, by the half-band symmetry.
+
+With x[i] the AFE samples in arrival order, decimated sample m is::
+
+    acc[m] = 32768 x[2m-14] + sum over k in {1,3,...,15} of h(k) (x[2m-14-k] + x[2m-14+k])
+    y[m]   = sat16(rnd(acc[m], 12))
+
+The newest sample used is x[2m+1]. When the odd input samples are zero, y[m] is
+exactly 8 x[2m-14]. The testbench uses this to build received signals that the
+canceller can remove exactly.
+
+``afe_data[11:0]`` carries the oldest sample of a cycle, ``afe_data[47:36]``
+the newest. ADC cycle 0 is the first ``adc_clk`` cycle after the adc reset
+synchronizer releases (the second rising edge of ``adc_clk`` after
+``rst_adc_n`` rises starts it). The samples on the pins during ADC cycle q are
+x[4q] to x[4q+3]. Samples before cycle 0 are zero. Decimated pair n is
+(y[2n], y[2n+1]).
+
+The decimator writes one FIFO word at the end of every ADC cycle from cycle 0
+on. Word j (written at the end of ADC cycle j) holds decimated pair j - 4, and
+words 0 to 3 hold zeros. The four cycles are the capture register, two filter
+stages and the filter output register.
+
+Clock crossing
+--------------
+
+``cdc_fifo`` holds 8 words of one pair each. The write side writes every
+``adc_clk`` cycle and never looks at the read side. The write pointer is a
+16-bit Gray counter, synchronized into ``clk_core`` by two flip-flops. Its low
+three bits address the storage, and all 16 bits give the read side the absolute
+word number.
+
+A reader that reads "when not empty" would skip a read whenever the Gray
+pointer meets the synchronizer's sampling edge, so the FIFO is elastic instead:
+
+1. After either reset ends, the read side discards what the FIFO holds: it sets
+   its read pointer to the synchronized write pointer.
+2. It starts when the synchronized fill (write pointer minus read pointer)
+   reaches 2 words.
+3. From then on it reads one word every cycle without looking at the fill.
+4. A synchronized fill of 0 at a read sets the sticky underflow flag, and a
+   fill above 7 sets the sticky overflow flag. Neither stops the reading.
+
+Once started, a word reaches the subtractor a fixed number of cycles after it
+was written. Let C be the core cycle count (core cycle 0 is the first
+``clk_core`` cycle after the core reset synchronizer releases). The read side
+reports ``FIFO_OFFSET`` = (C - j) mod 2^16, where C is the cycle at whose end
+word j is captured in the error register. The offset is constant after a start
+and changes only at a new start. The start latency (write to error register)
+is 3 to 5 cycles of ``clk_core``, depending on the clock phase. With edges close
+together it can differ by one cycle between two starts at the same phase, which
+is why firmware reads ``FIFO_OFFSET`` and searches again after any reset.
+
+When ``rst_adc_n`` asserts, the read side learns it through a two-flop
+synchronizer of the raw reset in ``clk_core``. It stops reading at the first
+edge at which that synchronizer shows the reset, clears its read-side state at
+the same edge and then applies rule 1. No word written before the reset is
+read after it. The stop and clear happen at ``clk_core`` edges. Nothing in the
+core domain is cleared asynchronously by another domain's reset.
+
+Alignment contract
+------------------
+
+The transmit path delays its reference so that the received pair containing
+samples 2p and 2p+1 is captured in the error register at the end of core cycle
+p - 1, one cycle before reference pair p is at the ``ref_data`` pins. The
+received pair from FIFO word j is therefore received pair p = j + FIFO_OFFSET + 1.
+
+Reference pair p is on ``ref_data`` during core cycle p. ``ref_data[9:0]`` is
+r[2p] and ``ref_data[19:10]`` is r[2p+1]. Pairs before core cycle 0 are zero.
+
+An echo of r[s] with delay D lands in received sample s + D. So the reference
+pair at the port in cycle t is subtracted from the received pair captured at
+the end of cycle t + 11 + floor((D - 24)/2), as the plan states.
+
+Reference path
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge (end of cycle)
+     - Register
+   * - t
+     - ``ref_capture`` at the south edge
+   * - t + 1
+     - history write into every memory, at address t mod 1024
+   * - C - 6
+     - history read (newest word of the cluster's window)
+   * - C - 5
+     - read register at the macro pins
+   * - C - 4
+     - window, four of six samples per lane
+   * - C - 3
+     - products
+   * - C - 2
+     - cluster sum, three taps per lane
+   * - C - 1
+     - echo sum of all clusters
+   * - C
+     - error register
+
+For a cluster whose first tap is at delay D, the error captured at the end of
+cycle C (received pair p = C + 1) is, for lane l in {0, 1}::
+
+    echo_l = sum over clusters c, taps k in {0,1,2} of coef[c][k] * r[2p + l - D_c - k]
+    e_l    = sat16(rx_l - rnd(echo_l, 8))
+
+``coef[c][k]`` is the coefficient register as it was during cycle C - 3.
+The newest word read is pair p - floor(D/2), and the read lag (write address
+minus read address at the same edge) is L(D) = floor(D/2) - 8 words. The first
+tap's delay is accepted from 22 to 2,045, so L runs from 3 to 1,014 and no read
+ever addresses the word being written. The lower bound is 22 rather than 24 so
+that a 24-sample reflection stays cancellable after a start whose crossing is
+one cycle shorter (it then appears at D = 22 or 23). Nine register stages are
+used from the port to the error register, with L(24) = 4, so two cycles of the
+eleven allowed remain as margin.
+
+Every memory keeps a fill count of words written since the core reset,
+saturating at 1,024. A word read with a lag beyond the fill count reads as
+zero. The model treats every reference pair before core cycle 0 as zero, which
+gives the same result. History memories are written every cycle, whether or not
+their cluster is enabled, so a cluster enabled again never reads stale words.
+
+Cluster settings
+~~~~~~~~~~~~~~~~
+
+A cluster's delay and enable are written into pending registers. All pending
+settings of the core (cluster delays and enables, ``LMS_EN``, ``LMS_MU``,
+``WIN_CFG``) are copied into the active settings at the end of cycle A + 1,
+where A is the core cycle in which ``ref_sym`` is at the port. ``LMS_EN`` and
+``LMS_MU`` govern the updates that use errors captured from the end of cycle
+A + 1 on. A symbol uses the ``WIN_CFG`` that is active when it starts. For a
+cluster, and the error captured at the end of cycle C:
+
+* C <= A + 8 uses the old settings,
+* C = A + 9 and C = A + 10 take no contribution from a cluster whose delay or
+  enable changed, and make no LMS update of its coefficients,
+* C >= A + 11 uses the new settings.
+
+A disabled cluster contributes zero and its coefficients are not updated. Its
+coefficients keep their values and stay writable from the register port.
+
+LMS tracker
+-----------
+
+One coefficient is updated per cycle, round robin over all 3 x NUM_CLUSTERS
+coefficients, numbered i = 3c + k. The error captured at the end of cycle C
+updates coefficient i = C mod (3 NUM_CLUSTERS), when ``LMS_EN`` is set, the
+error is valid, and cluster c is enabled and not in a settings change::
+
+    g    = e_0 * r[2p - D_c - k] + e_1 * r[2p + 1 - D_c - k]      (p = C + 1, 27 bits)
+    coef = sat16(coef + rnd(g, LMS_MU))                            at the end of cycle C + 2
+
+The reference samples are the ones the cluster used for that error, carried in
+the cluster's delay line. A register-port write to the same coefficient at the
+same edge wins, and the LMS result is dropped. An update therefore first
+affects the error captured at the end of cycle C + 6. With zero reference
+samples (before reset) g is zero and the coefficient is unchanged.
+
+Search
+------
+
+The search has its own history memory. It correlates the sign of the error,
+sgn(e) in {-1, 0, +1}, with the reference at four adjacent delays d = 4w to
+4w + 3 for window w in 0..511::
+
+    acc[j] = sum over valid error pairs p in the window, lanes l, of sgn(e_l) * r[2p + l - 4w - j]
+
+A write of 1 to ``SEARCH_CMD.START`` arms a sweep. It starts at the next
+``ref_sym`` (cycle A): the rank list is emptied, and the first window collects
+the 2^``LEN_LOG2`` valid errors beginning with the error captured at the end of
+cycle A + 16. Each later window collects the next 2^``LEN_LOG2`` valid errors,
+from ``FIRST_WIN`` to ``LAST_WIN``. Errors that are not valid (receive side not
+started) are skipped and not counted. The sign is delayed by a fixed number of
+cycles so that the read lag is 1 + 2w words, from 1 at w = 0 to 1,023 at
+w = 511.
+
+At the end of each window all four accumulators are candidates, offered to the
+rank engine in the order j = 0, 1, 2, 3. ``LEN_LOG2`` is 10 to 15, because
+the minimum window of 1,024 pairs must cover four worst-case insertions (about
+200 cycles each) plus the register reads that can interrupt them. A write of 1
+to ``SEARCH_CMD.STOP`` ends a sweep without the done flag.
+
+Rank list
+~~~~~~~~~
+
+The rank memory keeps up to 64 entries sorted by magnitude |acc|, largest at
+entry 0. A candidate is inserted ahead of the first entry with a strictly
+smaller magnitude, or appended if there is none and the list holds fewer than
+64 entries. If the list is full, the last entry falls off. A candidate no
+larger than the last entry of a full list is dropped. Ties keep the older
+entry first. An entry holds the delay (11 bits), the sign of acc and the
+magnitude (26 bits).
+
+When the last window's candidates are all inserted, ``SWEEP_DONE`` is set and
+the busy flag clears. The list is complete then. The entry count restarts at
+zero when a sweep starts, and entries at or beyond the count read as zero, so
+no entry of an earlier sweep is ever returned.
+
+A register read of the rank memory waits until the rank engine is between two
+memory steps, so it delays an insertion by at most three cycles. Reading an
+entry's low word copies the whole entry into a holding register, and the high
+word is read from that register, so an entry is never read torn. During a sweep
+the list is read as it stands at that moment.
+
+Receive window
+--------------
+
+``ref_sym`` marks reference pair A as the first pair of a symbol's extension.
+The received pairs of that symbol are p = A to A + E/2 - 1 (extension) and
+A + E/2 to A + E/2 + 2047 (body). E is ``EXT_LEN`` (even, 0 to 1,024) and
+W = 2^``WIN_LOG2`` (2 to 1,024) is the fold length, or zero when ``WIN_LOG2``
+is 0. ``WIN_CFG`` is refused when W > E.
+
+The window keeps the last W samples of the extension in the head memory. Body
+sample n (0 to 4,095) is output as o[n] = e[n] for n < 4096 - W. In the tail,
+with i = n - (4096 - W) and head sample h[i] (extension sample E - W + i, the
+copy of body sample n)::
+
+    o[n] = sat16(e[n] + rnd((h[i] - e[n]) * (2i + 1), WIN_LOG2 + 1))
+
+The head weight (2i+1)/2W rises across the tail and the body weight falls, and
+the two sum to one, so a signal that repeats exactly passes unchanged. The head
+is used only when every sample of it was captured from a valid error after the
+last core reset. Otherwise the tail weight is one (o = e).
+
+Body pair b is presented on ``fft_data`` with ``fft_valid`` high during core
+cycle A + E/2 + b + 3, and ``fft_sym`` marks b = 0. Output pairs are
+consecutive, 2,048 per symbol, so the stream never stalls. Outside a body
+``fft_valid``, ``fft_sym`` and ``fft_data`` are zero. A ``ref_sym`` at cycle A' is
+ignored, and sets ``SYM_ERROR``, unless A' >= A + E/2 + 2048 for the symbol in
+progress. An invalid error inside a symbol is output as
+zero and sets ``RX_GAP``.
+
+AFE to output latency
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment, from the ``adc_clk`` edge that captures the impulse
+     - Cycles
+   * - group delay, to the capture of the newest sample of the centre-tap pair
+     - 3
+   * - two filter stages, output register and FIFO write
+     - 4
+   * - crossing into the error register (start fill 2, worst phase)
+     - up to 5
+   * - window alignment, fold and output register
+     - 3
+   * - total
+     - up to 15
+
+The testbench measures the figure with an impulse on an even AFE sample and the
+canceller off. It counts ``clk_core`` periods from the ``adc_clk`` edge that
+captures the impulse to the ``clk_core`` edge that presents the sample carrying
+the centre tap. The limit is 18.
+
+Clocks and test modes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - adc domain
+     - core domain
+     - cfg domain
+   * - func
+     - 0
+     - 0
+     - ``adc_clk``
+     - ``clk_core``
+     - ``clk_cfg``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``
+     - ``scan_clk``
+     - ``scan_clk``
+   * - capture
+     - 1
+     - 0
+     - two ``adc_clk`` pulses
+     - two ``clk_core`` pulses
+     - ``clk_cfg``, pulsed by the tester
+
+Each fast domain has an ``occ``. Its output is a kit multiplexer (``u_out_mux``)
+between a gated functional clock (``u_func_cg``) and a gated ``scan_clk``
+(``u_scan_cg``), both integrated clock gates. The OCC's control flip-flops run
+on the functional clock, are reset by the domain's raw reset and are not
+scanned. ``test_mode`` and ``scan_en`` reach them through two-flop
+synchronizers.
+
+* func: the functional gate is open, the multiplexer selects it and the scan
+  gate is closed.
+* Entering shift (synchronized ``scan_en`` and ``test_mode`` both high): the
+  functional gate closes at the next functional edge. One full functional
+  cycle later the multiplexer select moves to the scan side, and one cycle
+  after that the scan gate's enable rises. The scan gate's latch is
+  transparent only while ``scan_clk`` is low, so a ``scan_clk`` pulse is
+  passed whole or not at all.
+* Entering capture (``scan_en`` falls with ``test_mode`` high): the scan gate's
+  enable falls, one cycle later the select moves back, one cycle later the
+  functional gate opens for exactly two cycles, giving one launch and one
+  capture pulse, and then stays closed until ``scan_en`` rises.
+* Leaving test mode (``test_mode`` low): the same sequence as entering
+  capture, with the functional gate left open.
+
+``clk_test_mux`` selects ``scan_clk`` for the cfg domain when ``test_mode`` and
+``scan_en`` are both high and ``clk_cfg`` otherwise.
+
+Tester protocol:
+
+* ``test_mode`` is stable for at least four functional periods before
+  ``scan_en`` rises.
+* ``scan_en`` stays low for at least 80 ns in capture.
+* The first shift edge comes at least one ``scan_clk`` period after ``scan_en``
+  rises, and ``scan_clk`` is low while ``scan_en`` changes.
+* Resets are held high in both test modes. In test mode the reset
+  synchronizers pass the reset pins straight through.
+
+The OCC simulation counts, at gate level with back-annotated delays, exactly
+two pulses per capture and no pulse narrower than 45% of the period at any mode
+change, with the phase of every change swept.
+
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each fast domain must have at most 2.7 ns of insertion delay from its source
+port and at most 0.6 ns of skew, in every mode, OCC included. A stock tree
+comes to about 2.8 ns at slow with derates, so the upper tree is built by
+script: the core OCC sits at the mouth of the north channel where ``clk_core``
+and ``scan_clk`` enter, and a trunk of large buffers placed about every 500 um
+carries the clock to the die centre and on to one tap per region. Clock tree
+synthesis builds only the leaves below the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment, core domain, slow corner
+     - Budget (ns)
+   * - pin to OCC, OCC gate and multiplexer
+     - 0.6
+   * - trunk to the die centre
+     - 0.5
+   * - upper tree to region taps
+     - 0.6
+   * - unit clock gate
+     - 0.2
+   * - leaf buffers
+     - 0.4
+   * - total before derate (limit 2.7)
+     - 2.3
+
+SRAM clock pins are sinks of the same tree and must not arrive later than their
+read registers.
+
+Resets
+------
+
+``rst_adc_n``, ``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and
+released through a two-flop synchronizer in their own domain. A reset must be
+held for its minimum length with its clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_adc_n``
+     - 8 cycles of ``adc_clk`` and 8 of ``clk_core``
+     - clears the capture, decimator and FIFO write side at once. Within three
+       ``clk_core`` edges the read side stops, clears and waits for a new
+       start. Errors are invalid until then.
+   * - ``rst_core_n``
+     - 8 cycles of ``clk_core``
+     - clears every core register, coefficient, fill count, the rank count,
+       status flags and settings to their reset values, and restarts core
+       cycle count C. A register transfer in progress waits and is carried
+       out after the reset ends.
+   * - ``rst_cfg_n``
+     - 4 cycles of ``clk_cfg``
+     - clears the cfg side of the register port. A transfer in flight is
+       carried out exactly once or not at all.
+
+No port accepts a transfer while the logic behind it is in reset: the AFE and
+reference inputs are ignored until the first cycle after their synchronizer
+releases, and the register port does not acknowledge a request until both
+``rst_cfg_n`` and ``rst_core_n`` have ended.
+
+Crossings between the cfg and core domains use level handshakes. A request is a
+level that the core answers with a level. An aborted request falls and can
+never look new, so neither side needs the other's reset.
+
+Floorplan
+---------
+
+Standard cells plus macros fill 56% of the core at the start. The outline is
+near 3:2. With NUM_CLUSTERS = 4 the six large macros stand in two rows along the
+north and south edges, pin edges facing a central band of logic.
+
+::
+
+   north  [ hist c0 ][ hist c1 ][ hist search ]   pins down
+          cluster 0   cluster 1   search + [rank]
+   west   decimator  FIFO  LMS  echo sum  err_sub   window   east
+          cluster 2   cluster 3
+   south  [ hist c2 ][ hist c3 ][ head 512x32 ]   mirrored, pins up
+
+* AFE pins and the adc domain sit at the west end of the band, the FIFO at its
+  east edge.
+* The reference registers sit at the south edge centre and write every history
+  memory.
+* The combiner, the subtractor and the LMS sit at the centre, the window and
+  the output registers at the east edge beside the head memory.
+* The rank memory lies in the band under the search logic, pins facing it.
+* North pins sit in the channels between the north macros, with ``clk_core``
+  and ``scan_clk`` in one channel.
+* Channels between macros are at least 80 um, with soft blockages at their
+  mouths.
+
+The grid uses Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins
+and TopMetal1 straps as the block's supply pins. Nothing is drawn on
+TopMetal2. Signals route on Metal1 to TopMetal1. The outline derivation, from
+the first synthesis, is in the floorplan run record.
