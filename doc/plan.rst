@@ -240,7 +240,7 @@ settings of the core (cluster delays and enables, ``LMS_EN``, ``LMS_MU``,
 ``WIN_CFG``) are copied into the active settings at the end of cycle A + 1,
 where A is the core cycle in which ``ref_sym`` is at the port. ``LMS_EN`` and
 ``LMS_MU`` govern the updates that use errors captured from the end of cycle
-A + 1 on. A symbol uses the ``WIN_CFG`` that is active when it starts. For a
+A + 1 on. A symbol uses the ``WIN_CFG`` that takes effect at its own ``ref_sym``. For a
 cluster, and the error captured at the end of cycle C:
 
 * C <= A + 8 uses the old settings,
@@ -340,8 +340,8 @@ cycle A + E/2 + b + 3, and ``fft_sym`` marks b = 0. Output pairs are
 consecutive, 2,048 per symbol, so the stream never stalls. Outside a body
 ``fft_valid``, ``fft_sym`` and ``fft_data`` are zero. A ``ref_sym`` at cycle A' is
 ignored, and sets ``SYM_ERROR``, unless A' >= A + E/2 + 2048 for the symbol in
-progress. An invalid error inside a symbol is output as
-zero and sets ``RX_GAP``.
+progress. An invalid error inside a symbol, extension
+included, sets ``RX_GAP``, and an invalid body sample is output as zero.
 
 AFE to output latency
 ---------------------
@@ -352,7 +352,7 @@ AFE to output latency
    * - Segment, from the ``adc_clk`` edge that captures the impulse
      - Cycles
    * - group delay, to the capture of the newest sample of the centre-tap pair
-     - 3
+     - 3 or 4
    * - two filter stages, output register and FIFO write
      - 4
    * - crossing into the error register (start fill 2, worst phase)
@@ -360,10 +360,11 @@ AFE to output latency
    * - window alignment, fold and output register
      - 3
    * - total
-     - up to 15
+     - up to 16
 
-The testbench measures the figure with an impulse on an even AFE sample and the
-canceller off. It counts ``clk_core`` periods from the ``adc_clk`` edge that
+The group delay is 3 cycles for an impulse on the first sample of an AFE word
+and 4 for one on the third. The testbench measures the figure with impulses on
+even AFE samples and the canceller off. It counts ``clk_core`` periods from the ``adc_clk`` edge that
 captures the impulse to the ``clk_core`` edge that presents the sample carrying
 the centre tap. The limit is 18.
 

@@ -1,0 +1,225 @@
+import numpy as np
+import pytest
+
+import gen_cases
+import rxfe_model as model
+
+RNG_SEED = 7
+
+
+def signed16(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def output_samples(outputs):
+    samples = []
+    for _, word, _ in outputs:
+        samples.append(signed16(word & 0xFFFF))
+        samples.append(signed16(word >> 16))
+    return np.array(samples, dtype=np.int64)
+
+
+# CHECKS
+def check_decimator(decimate):
+    x = np.random.default_rng(RNG_SEED).integers(-2048, 2048, size=4000)
+    acc = np.convolve(x, model.half_band_taps())
+    expected = [model.sat16(model.rnd(int(acc[2 * m + 1]), 12)) for m in range(len(x) // 2)]
+    assert list(decimate(x)) == expected
+
+
+def check_dc_gain(decimate):
+    assert int(model.half_band_taps().sum()) == 1 << 16
+    for level in (1, -1, 1000, 2047, -2048):
+        y = decimate(np.full(400, level))
+        assert np.all(y[16:] == 16 * level), level
+
+
+def check_odd_zero(x):
+    y = model.decimate(x)
+    centre = np.array([x[2 * m - 14] if 2 * m - 14 >= 0 else 0 for m in range(len(y))])
+    assert np.array_equal(y, 8 * centre)
+
+
+def check_cancellation(case, offset):
+    result = gen_cases.run_case(case, offset)
+    signal = case.targets["signal"]
+    for index, (start, ext_len, _, _) in enumerate(result.symbols):
+        # every received sample moves two samples later per cycle of offset
+        body = 2 * (start + ext_len // 2) - 2 * (offset - gen_cases.NOMINAL_OFFSET)
+        samples = output_samples(result.outputs[2048 * index:2048 * (index + 1)])
+        cancelled = np.array_equal(samples, 8 * signal[body:body + 4096])
+        assert cancelled == (start != case.targets.get("uncancelled_symbol")), start
+
+
+def check_lms(case, offset=gen_cases.NOMINAL_OFFSET):
+    result = gen_cases.run_case(case, offset)
+    for c, target in case.targets["coef"].items():
+        for k in range(3):
+            assert abs(result.coefficient(c, k) - target[k]) <= 16, (c, k, result.coefficient(c, k))
+
+
+def check_rank(insert):
+    entries = []
+    for delay, acc in [(1, 50), (2, -80), (3, 50), (4, 0), (5, -50), (6, 90)]:
+        insert(entries, delay, acc)
+    assert entries == [(6, 90), (2, -80), (1, 50), (3, 50), (5, -50), (4, 0)]
+
+    full = [(d, 1000 - d) for d in range(model.RANK_SIZE)]
+    last = full[-1]
+    insert(full, 100, -abs(last[1]))
+    assert full[-1] == last
+    insert(full, 101, abs(last[1]) - 1)
+    assert full[-1] == last
+    insert(full, 102, abs(last[1]) + 1)
+    assert len(full) == model.RANK_SIZE and full[-1] == (102, abs(last[1]) + 1)
+    insert(full, 103, -5000)
+    assert full[0] == (103, -5000) and full[-1] == (model.RANK_SIZE - 2, 1000 - model.RANK_SIZE + 2)
+
+
+def check_fold_repeat(shift):
+    rng = np.random.default_rng(RNG_SEED)
+    for win_log2 in (1, 5, 8, 10):
+        width = 1 << win_log2
+        body = [int(v) for v in rng.integers(-32768, 32768, size=width)]
+        head = body[shift:] + body[:shift]
+        assert model.fold_tail(body, head, win_log2) == body, win_log2
+
+
+# MODEL TESTS
+def test_decimator_against_convolution():
+    check_decimator(model.decimate)
+
+
+def test_dc_gain_is_one():
+    check_dc_gain(model.decimate)
+
+
+def test_odd_zero_gives_eight_x():
+    x = np.random.default_rng(RNG_SEED).integers(-2048, 2048, size=4000)
+    x[1::2] = 0
+    check_odd_zero(x)
+
+
+def test_echo_cancelled_exactly():
+    check_cancellation(gen_cases.case_echo(), gen_cases.NOMINAL_OFFSET)
+    check_cancellation(gen_cases.case_echo_far(), gen_cases.NOMINAL_OFFSET)
+
+
+@pytest.mark.parametrize("offset", gen_cases.OFFSETS)
+def test_echo_cancelled_at_every_start_latency(offset):
+    check_cancellation(gen_cases.case_echo_start(), offset)
+
+
+@pytest.mark.parametrize("offset", gen_cases.OFFSETS)
+def test_lms_converges(offset):
+    check_lms(gen_cases.case_lms(), offset)
+
+
+def test_rank_insertion_rules():
+    check_rank(model.rank_insert)
+
+
+def test_fold_of_repeating_signal_unchanged():
+    check_fold_repeat(0)
+
+
+def test_window_case_repeating_symbol_unchanged():
+    case = gen_cases.case_window()
+    result = gen_cases.run_case(case, gen_cases.NOMINAL_OFFSET)
+    index = case.targets["cyclic_symbol"]
+    start, ext_len, _, _ = result.symbols[index]
+    errors = result.errors[start + ext_len // 2 - 1:start + ext_len // 2 + 2047].reshape(-1)
+    assert np.array_equal(output_samples(result.outputs[2048 * index:2048 * (index + 1)]), errors)
+    assert result.ignored == [case.targets["stray"]]
+    assert [width for _, _, _, width in result.symbols] == [32, 32, 32, 32, 0]
+
+
+def test_fold_weights():
+    # constant head over a zero body rises by (2i + 1) / 2W
+    assert model.fold_tail([0] * 4, [400] * 4, 2) == [50, 150, 250, 350]
+    assert model.fold_tail([0] * 2, [-32768] * 2, 1) == [-8192, -24576]
+
+
+def test_settings_change_rule():
+    core = model.Core(4, [(model.ADDR_CTRL, 0x300), (0x10, 30)], np.zeros(100), [1000, 3000])
+    assert core.cluster_state(1008)[0] == (False, 24)
+    assert core.cluster_state(1009)[0] == (False, 30)
+    assert core.cluster_state(1010)[1] == (False, 24)
+    assert core.cluster_state(1011)[:2] == [(True, 30), (True, 24)]
+    assert core.cluster_state(3009)[:2] == [(True, 30), (True, 24)]
+    assert core.lms_state(1000) == (0, 12) and core.lms_state(1001) == (0, 12)
+
+
+def test_cluster_reenable():
+    case = gen_cases.case_workload()
+    core = model.Core(4, case.writes, case.ref, case.ref_sym, case.timed_writes)
+    off, back = case.ref_sym[3], case.ref_sym[4]
+    assert core.cluster_state(off + 8) == [(True, 24), (True, 701), (True, 1366), (True, 2045)]
+    assert core.cluster_state(off + 9) == [(True, 24), (False, 701), (True, 1366), (True, 2045)]
+    assert core.cluster_state(back + 10)[1] == (False, 1001)
+    assert core.cluster_state(back + 11)[1] == (True, 1001)
+    assert core.cluster_state(back + 11)[0] == (True, 24)
+
+
+def test_coefficient_timing():
+    # the update from error C is written at the end of C + 2, so the error of C + 6 is the first to use it
+    case = gen_cases.case_lms()
+    result = gen_cases.run_case(case, gen_cases.NOMINAL_OFFSET)
+    trace = result.coef_trace
+    first_update = next(c for c in range(case.ref_sym[0] + model.CLUSTER_NEW, len(trace)) if c % 12 < 6)
+    first_change = next(c for c in range(1, len(trace)) if trace[c] != trace[c - 1])
+    assert first_change == first_update + model.LMS_WRITE_LAG + 1
+    assert first_change + model.COEF_READ_LAG == first_update + 6
+
+
+def test_search_finds_reflections():
+    case = gen_cases.case_search_high()
+    result = gen_cases.run_case(case, gen_cases.NOMINAL_OFFSET)
+    top = result.search.entries[:2]
+    assert [(delay, acc < 0) for delay, acc in top] == [(2047, True), (2044, False)]
+    assert len(result.search.candidates) == 16 and len(result.search.entries) == 16
+
+
+def test_received_mapping():
+    case = gen_cases.Case("mapping", 400, RNG_SEED)
+    values = np.arange(1, 201)
+    case.add_received(300, values)
+    rx, _ = model.received_pairs(case.afe, gen_cases.NOMINAL_OFFSET, 400)
+    assert np.array_equal(rx[149:249].reshape(-1), 8 * values)
+
+
+# EACH CHECK MUST CATCH A BAD INPUT
+def broken_decimate(x):
+    y = model.decimate(x).copy()
+    y[1000] += 1
+    return y
+
+
+def broken_rank_insert(entries, delay, acc):
+    for index, (_, held) in enumerate(entries):
+        if abs(held) <= abs(acc):
+            entries.insert(index, (delay, acc))
+            del entries[model.RANK_SIZE:]
+            return
+    if len(entries) < model.RANK_SIZE:
+        entries.append((delay, acc))
+
+
+def test_checks_fail_on_bad_input():
+    with pytest.raises(AssertionError):
+        check_decimator(broken_decimate)
+    with pytest.raises(AssertionError):
+        check_dc_gain(lambda x: model.decimate(x) + (x[: len(x) // 2] > 1000))
+    x = np.random.default_rng(RNG_SEED).integers(-2048, 2048, size=4000)
+    with pytest.raises(AssertionError):
+        check_odd_zero(x)
+    with pytest.raises(AssertionError):
+        check_cancellation(gen_cases.case_echo(), gen_cases.NOMINAL_OFFSET + 1)
+    case = gen_cases.case_lms()
+    case.writes = [(addr, data & ~1 if addr == model.ADDR_CTRL else data) for addr, data in case.writes]
+    with pytest.raises(AssertionError):
+        check_lms(case)
+    with pytest.raises(AssertionError):
+        check_rank(broken_rank_insert)
+    with pytest.raises(AssertionError):
+        check_fold_repeat(1)
