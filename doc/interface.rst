@@ -179,9 +179,8 @@ been made in the core, with ``cfg_rdata`` valid for a read. The host then lowers
 the next read completes.
 
 A write to an unmapped address is ignored, and a read of one returns zero. Both
-are acknowledged. The acknowledge comes 4 to 8 ``clk_cfg`` cycles after the
-request, or later while a rank read waits for the rank engine or while
-``rst_core_n`` is asserted.
+are acknowledged. ``cfg_ack`` rises 4 ``clk_cfg`` cycles after ``cfg_req``, 4 or 5
+for a rank entry, or later while ``rst_core_n`` is asserted.
 
 Registers
 ---------
@@ -316,7 +315,10 @@ Where requests meet
      - carried out exactly once or not at all. ``cfg_ack`` is low during the
        reset and no request is accepted until it has ended
    * - a request in flight when ``rst_core_n`` asserts
-     - carried out after the reset ends, on the reset values
+     - carried out after the reset ends, on the reset values. If the core had
+       already made the access and its acknowledge was on the way to
+       ``clk_cfg``, the access is acknowledged and its effect is cleared with
+       the rest of the core
    * - first access after any reset
      - accepted in the first cycle after the reset ends, and acknowledged when
        the core has left reset

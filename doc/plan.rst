@@ -493,7 +493,7 @@ held for its minimum length with its clock running.
      - clears every core register, coefficient, fill count, the rank count,
        status flags and settings to their reset values, and restarts core
        cycle count C. A register transfer in progress waits and is carried
-       out after the reset ends.
+       out after the reset ends, unless it had already been made.
    * - ``rst_cfg_n``
      - 4 cycles of ``clk_cfg``
      - clears the cfg side of the register port. A transfer in flight is
