@@ -71,6 +71,7 @@ module cdc_fifo (
   logic        same_block;
   logic        next_block;
   logic        fill_within;
+  logic        read_valid;
 
   sync_2ff #(.WIDTH(16)) u_sync_pointer (
     .clk   (clk),
@@ -107,8 +108,7 @@ module cdc_fifo (
                      | (next_block & (written[2:0] < read_pointer[2:0]));
 
   assign start = discarded & ~fifo_started & ~fill_zero & ~fill_one;
-  assign rx_valid = adc_running & (fifo_started | start);
-  assign rx_pair = words[read_pointer[2:0]];
+  assign read_valid = adc_running & (fifo_started | start);
   assign fifo_underflow = adc_running & fifo_started & fill_zero;
   assign fifo_overflow = adc_running & fifo_started & ~fill_within;
 
@@ -123,7 +123,7 @@ module cdc_fifo (
     end else if (!discarded) begin
       discarded <= 1'b1;
       read_pointer <= written;
-    end else if (rx_valid) begin
+    end else if (read_valid) begin
       fifo_started <= 1'b1;
       read_pointer <= read_next;
     end
@@ -133,8 +133,23 @@ module cdc_fifo (
     if (!rst_n) begin
       fifo_offset <= '0;
     end else if (adc_running & start) begin
-      fifo_offset <= core_cycle - read_pointer;
+      fifo_offset <= core_cycle + 16'd1 - read_pointer;
     end
+  end
+
+  // READ REGISTER
+  // The word is registered in clk_core before any arithmetic, so the crossing
+  // bound covers only the storage multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_valid <= 1'b0;
+    end else begin
+      rx_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_pair <= words[read_pointer[2:0]];
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // Receive front end and reflection canceller of one G.fast coax port.
 module rxfe #(
-  parameter int NUM_CLUSTERS = 4
+  parameter int NUM_CLUSTERS = 3
 ) (
   // west
   input  logic        adc_clk,
