@@ -27,7 +27,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set clock_ports [get_ports {adc_clk clk_core clk_cfg scan_clk}]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [remove_from_collection [all_inputs] $clock_ports]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {adc_clk clk_core clk_cfg scan_clk}]
 set_load 0.020 [all_outputs]

@@ -1,0 +1,41 @@
+set crossing_bound 9.4
+
+# RESETS
+# Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, which also
+# releases the far side of every crossing that it feeds. The zero input delay only gives the timer a start for the
+# bound, which keeps assertion within one fast period, and hold is not checked from a pin with no timing.
+set reset_clocks [dict create rst_adc_n adc_clk rst_core_n clk_core rst_cfg_n $cfg_clock]
+dict for {reset_port reset_clock} $reset_clocks {
+  set_input_delay 0.0 -clock $reset_clock [get_ports $reset_port]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports $reset_port]
+  set_false_path -hold -from [get_ports $reset_port]
+}
+
+if {$mode in {func capture}} {
+  # ADC TO CORE
+  # The FIFO write pointer is Gray coded into a two-flop synchronizer, a FIFO word is read only once the
+  # synchronized pointer shows it written, and the adc reset status has its own synchronizer. The bound keeps
+  # each within one clk_core period, and hold is not checked between unrelated clocks.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk_core]
+
+  # CFG TO CORE
+  # The request is a level into a two-flop synchronizer, and address, data and write enable are held
+  # from before the request rises until the acknowledge returns.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+
+  # CORE TO CFG
+  # The acknowledge is a level into a two-flop synchronizer, read data is held until the request falls, and
+  # the interrupt has its own synchronizer.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+}
+
+if {$mode eq "shift"} {
+  # OCC SELECT
+  # Each OCC's scan select leaves a flop on the functional clock and enters a latch that is open only while
+  # scan_clk is low, and the tester keeps scan_en stable for one scan_clk period before the first shift edge.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {adc_clk clk_core}] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks {adc_clk clk_core}] -to [get_clocks scan_clk]
+}
