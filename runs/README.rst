@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at the slow corner
+(1.08 V, 125 C) in func with 5% OCV and 0.3 ns uncertainty, hold at the fast
+corner. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Logic cells
+     - Std cell area (um2)
+     - Record
+   * - synth-n4-default
+     - f33b519
+     - placement
+     - -0.15
+     - -0.41
+     - -0.52 (ideal clocks)
+     - -
+     - -
+     - 52,009
+     - 770,505
+     - `first synthesis <first_synthesis.rst>`_
+   * - synth-n4-booth
+     - f33b519
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 44,177
+     - -
+     - `first synthesis <first_synthesis.rst>`_
+   * - synth-n3-booth
+     - f33b519
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 37,877
+     - -
+     - `first synthesis <first_synthesis.rst>`_
