@@ -38,7 +38,7 @@ Rates and sizes
    * - Symbol
      - 4,096 samples (2,048 pairs) plus an extension of up to 1,024 samples
    * - ``NUM_CLUSTERS``
-     - 4 (3 to 5 allowed), three taps each
+     - 3 (3 to 5 allowed, set after the first synthesis), three taps each
 
 Sample index *s* counts samples on the reference's time base. Pair *p* holds
 samples 2p (even, low bits) and 2p+1 (odd, high bits).
@@ -156,8 +156,9 @@ was written. Let C be the core cycle count (core cycle 0 is the first
 ``clk_core`` cycle after the core reset synchronizer releases). The read side
 reports ``FIFO_OFFSET`` = (C - j) mod 2^16, where C is the cycle at whose end
 word j is captured in the error register. The offset is constant after a start
-and changes only at a new start. The start latency (write to error register)
-is 3 to 5 cycles of ``clk_core``, depending on the clock phase. With edges close
+and changes only at a new start. The word passes a read register in ``clk_core`` before the subtractor,
+so no arithmetic sits inside the crossing. The start latency (write to error
+register) is 4 to 6 cycles of ``clk_core``, depending on the clock phase. With edges close
 together it can differ by one cycle between two starts at the same phase, which
 is why firmware reads ``FIFO_OFFSET`` and searches again after any reset.
 
@@ -238,7 +239,8 @@ Cluster settings
 A cluster's delay and enable are written into pending registers. All pending
 settings of the core (cluster delays and enables, ``LMS_EN``, ``LMS_MU``,
 ``WIN_CFG``) are copied into the active settings at the end of cycle A + 1,
-where A is the core cycle in which ``ref_sym`` is at the port. ``LMS_EN`` and
+where A is the core cycle in which ``ref_sym`` is at the port. Every
+``ref_sym`` copies them, including one that the window ignores. ``LMS_EN`` and
 ``LMS_MU`` govern the updates that use errors captured from the end of cycle
 A + 1 on. A symbol uses the ``WIN_CFG`` that takes effect at its own ``ref_sym``. For a
 cluster, and the error captured at the end of cycle C:
@@ -355,12 +357,12 @@ AFE to output latency
      - 3 or 4
    * - two filter stages, output register and FIFO write
      - 4
-   * - crossing into the error register (start fill 2, worst phase)
-     - up to 5
+   * - crossing, read register and error register (start fill 2, worst phase)
+     - up to 6
    * - window alignment, fold and output register
      - 3
    * - total
-     - up to 16
+     - up to 17
 
 The group delay is 3 cycles for an impulse on the first sample of an AFE word
 and 4 for one on the third. The testbench measures the figure with impulses on

@@ -14,9 +14,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import rxfe_model as model
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
-OFFSETS = range(3, 9)
+OFFSETS = range(3, 10)
 NOMINAL_OFFSET = 4
-CLUSTERS = 4
+CLUSTERS = 3
+ALL_CLUSTERS = (1 << CLUSTERS) - 1
+ABSENT_CLUSTER = model.ADDR_CLUSTER_BASE + 4 * CLUSTERS
 FIRST_SYMBOL = 3000
 AFE_MARGIN = 16
 
@@ -105,20 +107,23 @@ def case_workload():
     case.afe[:] = case.rng.integers(-250, 251, size=len(case.afe))
 
     # reflection gains in 1/256 AFE LSB per reference LSB, coefficient 8 x gain when exact
-    reflections = [(24, (180, -90, 40)), (701, (-120, 60, 0)), (1366, (70, 0, -50)), (2045, (100, 40, -20))]
+    reflections = [(24, (180, -90, 40)), (701, (-120, 60, 0)), (2045, (100, 40, -20))]
     for c, (delay, gains) in enumerate(reflections):
         case.reflection(delay, gains, scale_log2=8)
         case.cluster(c, delay, [6 * g for g in gains])
     case.reflection(1001, (0, 60, -30), scale_log2=8)
     case.write(model.ADDR_WIN_CFG, ext_len | (8 << 16))
     case.write(model.ADDR_LMS_CFG, 15)
-    case.write(model.ADDR_CTRL, 1 | (0xF << 8))
+    case.write(model.ADDR_CTRL, 1 | (ALL_CLUSTERS << 8))
     case.symbols(FIRST_SYMBOL, symbols, ext_len)
 
     # cluster 1 off for symbol 3, back at 1001 from symbol 4
-    case.write_between(2, model.ADDR_CTRL, 1 | (0xD << 8))
+    case.write_between(2, model.ADDR_CTRL, 1 | ((ALL_CLUSTERS & ~2) << 8))
     case.write_between(3, model.ADDR_CLUSTER_BASE + 4, 1001)
-    case.write_between(3, model.ADDR_CTRL, 1 | (0xF << 8))
+    case.write_between(3, model.ADDR_CTRL, 1 | (ALL_CLUSTERS << 8))
+
+    # LMS off for the last symbol, so the final reads see frozen coefficients
+    case.write_between(symbols - 2, model.ADDR_CTRL, ALL_CLUSTERS << 8)
     return case
 
 
@@ -144,21 +149,27 @@ def case_echo():
     case.random_reference(255)
 
     # clusters at the lowest delays, gains in units of 2048 so that rnd(echo, 8) is 8 x exactly
-    reflections = [(22, (1, 0, 1)), (23, (-1, 1, 0)), (24, (1, 0, 0)), (25, (0, -1, 0))]
-    for delay, gains in reflections:
+    last = case.symbols(FIRST_SYMBOL, symbols, ext_len) - (ext_len // 2 + 2048)
+    reflections = [(22, (1, 0, 1)), (23, (-1, 1, 0)), (24, (1, 0, 0))]
+    for c, (delay, gains) in enumerate(reflections):
+        case.cluster(c, delay, [2048 * g for g in gains])
+    case.write(model.ADDR_CLUSTER_BASE + 8, 21)  # refused, below the delay range
+    case.write(model.ADDR_WIN_CFG, ext_len)
+    case.write(model.ADDR_CTRL, ALL_CLUSTERS << 8)
+
+    # cluster 0 moves from 22 to 25 for symbol 1, and its reflection moves in the extension
+    moved = 25
+    case.write_between(0, model.ADDR_CLUSTER_BASE, moved)
+    switch = 2 * (case.ref_sym[1] + ext_len // 4)
+    case.reflection(22, reflections[0][1], last_sample=switch)
+    case.reflection(moved, reflections[0][1], first_sample=switch)
+    for delay, gains in reflections[1:]:
         case.reflection(delay, gains)
     signal = case.rng.integers(-200, 201, size=2 * cycles)
     case.add_received(0, signal)
 
     # a reflection below 22 in the last symbol only
-    last = case.symbols(FIRST_SYMBOL, symbols, ext_len) - (ext_len // 2 + 2048)
     case.reflection(20, (1,), first_sample=2 * last, last_sample=2 * (last + ext_len // 2 + 2048))
-
-    case.cluster(3, 21)  # refused, below the delay range
-    for c, (delay, gains) in enumerate(reflections):
-        case.cluster(c, delay, [2048 * g for g in gains])
-    case.write(model.ADDR_WIN_CFG, ext_len)
-    case.write(model.ADDR_CTRL, 0xF << 8)
     case.targets["signal"] = signal
     case.targets["uncancelled_symbol"] = last
     return case
@@ -170,14 +181,19 @@ def case_echo_far():
     cycles = FIRST_SYMBOL + symbols * (ext_len // 2 + 2048) + 16
     case = Case("echo_far", cycles, 104)
     case.random_reference(255)
-    reflections = {0: (2045, (1, 0, -1)), 2: (1024, (0, 2, 0)), 3: (1025, (-1, 0, 0))}
+    reflections = {0: (2045, (1, 0, -1)), 2: (1024, (1, 2, -1))}
     for c, (delay, gains) in reflections.items():
         case.reflection(delay, gains)
         case.cluster(c, delay, [2048 * g for g in gains])
     signal = case.rng.integers(-200, 201, size=2 * cycles)
     case.add_received(0, signal)
+
+    # cluster 1 disabled with coefficients that would show, cluster 3 absent
+    case.cluster(1, 700, [2048, -2048, 2048])
+    case.write(ABSENT_CLUSTER, 21)
+    case.write(ABSENT_CLUSTER + 1, 2048)
     case.write(model.ADDR_WIN_CFG, ext_len)
-    case.write(model.ADDR_CTRL, (1 << 8) | (1 << 10) | (1 << 11))
+    case.write(model.ADDR_CTRL, (ALL_CLUSTERS & ~2) << 8 | 1 << (8 + CLUSTERS))
     case.symbols(FIRST_SYMBOL, symbols, ext_len)
     case.targets["signal"] = signal
     return case
@@ -225,6 +241,10 @@ def case_lms():
     case.write(model.ADDR_LMS_CFG, 11)
     case.write(model.ADDR_CTRL, 1 | (1 << 8) | (1 << 9))
     case.symbols(FIRST_SYMBOL, symbols, ext_len)
+
+    # The LMS is switched off for the last symbol, so the coefficients are frozen when the testbench
+    # reads them, whatever it drives after the last line of the vectors.
+    case.write_between(symbols - 2, model.ADDR_CTRL, (1 << 8) | (1 << 9))
 
     def placement(shift):
         return [(model.ADDR_CLUSTER_BASE + 4 * c, delay + 2 * shift) for c, (delay, _) in reflections.items()]
@@ -402,6 +422,9 @@ def write_case(case, runs, out_dir):
         meta.append(f"ignored_ref_sym {cycle}")
     for low, high, addr, data in case.timed_writes:
         meta.append(f"write_window {low} {high} {addr} {data}")
+    for addr, data in case.writes:
+        if ABSENT_CLUSTER <= addr < model.ADDR_CLUSTER_BASE + 4 * model.MAX_CLUSTERS:
+            meta.append(f"absent_cluster_write {addr} {data}")
     meta += [
         f"lms_en {settings.lms_en}",
         f"lms_mu {settings.lms_mu}",

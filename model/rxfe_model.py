@@ -22,6 +22,7 @@ ID_VALUE = 0x52584645
 DELAY_MIN = 22
 DELAY_MAX = 2045
 RANK_SIZE = 64
+MAX_CLUSTERS = 5        # cluster addresses 0x10 to 0x23, unmapped beyond NUM_CLUSTERS
 
 STATUS_SWEEP_DONE = 1 << 2
 STATUS_CFG_REFUSED = 1 << 3
@@ -102,7 +103,7 @@ def afe_index(sample, offset):
 
 # REGISTER FILE
 class Registers:
-    def __init__(self, clusters=4):
+    def __init__(self, clusters):
         self.clusters = clusters
         self.lms_en = 0
         self.cl_en = [0] * clusters
@@ -149,7 +150,7 @@ class Registers:
             # STOP wins over START
             if data & 3:
                 self.search_start = not data & 2
-        elif ADDR_CLUSTER_BASE <= addr < ADDR_CLUSTER_BASE + 4 * self.clusters:
+        elif self.mapped_cluster(addr):
             c, k = divmod(addr - ADDR_CLUSTER_BASE, 4)
             if k == 0:
                 delay = data & 0x7FF
@@ -161,11 +162,16 @@ class Registers:
                 value = data & 0xFFFF
                 self.coef[c][k - 1] = value - 0x10000 if value & 0x8000 else value
 
+    def mapped_cluster(self, addr):
+        return ADDR_CLUSTER_BASE <= addr < ADDR_CLUSTER_BASE + 4 * self.clusters
+
     def read(self, addr):
         if addr == ADDR_ID:
             return ID_VALUE
         if addr == ADDR_CTRL:
             return self.lms_en | sum(en << (8 + c) for c, en in enumerate(self.cl_en))
+        if addr == ADDR_STATUS:
+            return self.status
         if addr == ADDR_IRQ_EN:
             return self.irq_en
         if addr == ADDR_LMS_CFG:
@@ -174,12 +180,12 @@ class Registers:
             return self.ext_len | (self.win_log2 << 16)
         if addr == ADDR_SEARCH_CFG:
             return self.first_win | (self.last_win << 16) | (self.len_log2 << 28)
-        if ADDR_CLUSTER_BASE <= addr < ADDR_CLUSTER_BASE + 4 * self.clusters:
+        if self.mapped_cluster(addr):
             c, k = divmod(addr - ADDR_CLUSTER_BASE, 4)
             if k == 0:
                 return self.cl_delay[c]
             return self.coef[c][k - 1] & 0xFFFFFFFF
-        return None
+        return 0
 
     def settings(self):
         return {
@@ -409,7 +415,7 @@ class CoreResult:
                 if sym < start + ext_len // 2 + 2048:
                     ignored.append(sym)
                     continue
-            # a symbol uses the settings pending at its ref_sym, active from A + 2
+            # WIN_CFG as pending at the symbol's own ref_sym
             win_log2 = settings["win_log2"]
             symbols.append((sym, settings["ext_len"], win_log2, 1 << win_log2 if win_log2 else 0))
         return symbols, ignored
@@ -478,6 +484,11 @@ class CoreResult:
             reads.append((base, registers.read(base)))
             for k in range(3):
                 reads.append((base + 1 + k, self.coefficient(c, k) & 0xFFFFFFFF))
+
+        # first absent cluster reads as zero
+        if self.core.clusters < MAX_CLUSTERS:
+            base = ADDR_CLUSTER_BASE + 4 * self.core.clusters
+            reads += [(addr, registers.read(addr)) for addr in range(base, base + 4)]
         reads.append((ADDR_STATUS, self.status()))
         if self.search.start is not None:
             entries = self.search.entries

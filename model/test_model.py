@@ -141,7 +141,7 @@ def test_fold_weights():
 
 
 def test_settings_change_rule():
-    core = model.Core(4, [(model.ADDR_CTRL, 0x300), (0x10, 30)], np.zeros(100), [1000, 3000])
+    core = model.Core(gen_cases.CLUSTERS, [(model.ADDR_CTRL, 0x300), (0x10, 30)], np.zeros(100), [1000, 3000])
     assert core.cluster_state(1008)[0] == (False, 24)
     assert core.cluster_state(1009)[0] == (False, 30)
     assert core.cluster_state(1010)[1] == (False, 24)
@@ -152,13 +152,52 @@ def test_settings_change_rule():
 
 def test_cluster_reenable():
     case = gen_cases.case_workload()
-    core = model.Core(4, case.writes, case.ref, case.ref_sym, case.timed_writes)
+    core = model.Core(gen_cases.CLUSTERS, case.writes, case.ref, case.ref_sym, case.timed_writes)
     off, back = case.ref_sym[3], case.ref_sym[4]
-    assert core.cluster_state(off + 8) == [(True, 24), (True, 701), (True, 1366), (True, 2045)]
-    assert core.cluster_state(off + 9) == [(True, 24), (False, 701), (True, 1366), (True, 2045)]
+    assert core.cluster_state(off + 8) == [(True, 24), (True, 701), (True, 2045)]
+    assert core.cluster_state(off + 9) == [(True, 24), (False, 701), (True, 2045)]
     assert core.cluster_state(back + 10)[1] == (False, 1001)
     assert core.cluster_state(back + 11)[1] == (True, 1001)
     assert core.cluster_state(back + 11)[0] == (True, 24)
+
+
+def test_echo_covers_lowest_delays():
+    case = gen_cases.case_echo()
+    core = model.Core(gen_cases.CLUSTERS, case.writes, case.ref, case.ref_sym, case.timed_writes)
+    delays = {delay for settings in core.snapshots for delay in settings["cl_delay"]}
+    assert {22, 23, 24, 25} <= delays
+    assert core.registers.cl_delay[2] == 24 and core.registers.status & model.STATUS_CFG_REFUSED
+
+
+def check_absent_cluster(registers):
+    base = gen_cases.ABSENT_CLUSTER
+    registers.write(model.ADDR_CTRL, 0xFFF)
+    registers.write(base, 21)
+    registers.write(base + 1, 0x800)
+    assert registers.read(model.ADDR_CTRL) == 1 | gen_cases.ALL_CLUSTERS << 8
+    assert [registers.read(addr) for addr in range(base, base + 4)] == [0, 0, 0, 0]
+    assert registers.status == 0
+
+
+def test_absent_cluster_unmapped():
+    check_absent_cluster(model.Registers(gen_cases.CLUSTERS))
+    case = gen_cases.case_echo_far()
+    result = gen_cases.run_case(case, gen_cases.NOMINAL_OFFSET)
+    reads = dict(result.final_reads())
+    assert reads[model.ADDR_STATUS] == model.STATUS_FIFO_STARTED
+    assert reads[gen_cases.ABSENT_CLUSTER] == 0 and reads[model.ADDR_CTRL] == 0x500
+
+
+def check_frozen(case):
+    result = gen_cases.run_case(case, gen_cases.NOMINAL_OFFSET)
+    last = case.ref_sym[-1]
+    trace = result.coef_trace
+    assert all(values == result.coef for values in trace[last + model.LMS_WRITE_LAG + 1:]), case.name
+
+
+def test_coefficients_frozen_for_last_symbol():
+    for case in (gen_cases.case_lms(), gen_cases.case_workload()):
+        check_frozen(case)
 
 
 def test_coefficient_timing():
@@ -166,7 +205,7 @@ def test_coefficient_timing():
     case = gen_cases.case_lms()
     result = gen_cases.run_case(case, gen_cases.NOMINAL_OFFSET)
     trace = result.coef_trace
-    first_update = next(c for c in range(case.ref_sym[0] + model.CLUSTER_NEW, len(trace)) if c % 12 < 6)
+    first_update = next(c for c in range(case.ref_sym[0] + model.CLUSTER_NEW, len(trace)) if c % (3 * gen_cases.CLUSTERS) < 6)
     first_change = next(c for c in range(1, len(trace)) if trace[c] != trace[c - 1])
     assert first_change == first_update + model.LMS_WRITE_LAG + 1
     assert first_change + model.COEF_READ_LAG == first_update + 6
@@ -223,3 +262,9 @@ def test_checks_fail_on_bad_input():
         check_rank(broken_rank_insert)
     with pytest.raises(AssertionError):
         check_fold_repeat(1)
+    case = gen_cases.case_workload()
+    case.timed_writes.pop()
+    with pytest.raises(AssertionError):
+        check_frozen(case)
+    with pytest.raises(AssertionError):
+        check_absent_cluster(model.Registers(gen_cases.CLUSTERS + 1))
