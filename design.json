@@ -28,30 +28,92 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 9.435, "target_ns": 9.435},
-    {"port": "adc_clk", "period_ns": 9.435, "target_ns": 9.435},
-    {"port": "clk_cfg", "period_ns": 50, "target_ns": 50},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40}
+    {
+      "port": "clk_core",
+      "period_ns": 9.435,
+      "target_ns": 9.435
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 9.435,
+      "target_ns": 9.435
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 50,
+      "target_ns": 50
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_adc_n", "active": "low", "sync": false},
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_adc_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxfe_tb",
-    "files": ["tb/rxfe_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/rxfe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=stream",
+      "+test=latency",
+      "+test=echo",
+      "+test=lms",
+      "+test=search",
+      "+test=regs",
+      "+test=reset_alone",
+      "+test=reset_all",
+      "+test=reset_cross",
+      "+test=window"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rxfe_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

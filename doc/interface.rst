@@ -180,7 +180,8 @@ the next read completes.
 
 A write to an unmapped address is ignored, and a read of one returns zero. Both
 are acknowledged. ``cfg_ack`` rises 4 ``clk_cfg`` cycles after ``cfg_req``, 4 or 5
-for a rank entry, or later while ``rst_core_n`` is asserted.
+for a rank entry, 5 for the first access within three cycles of the end of
+``rst_cfg_n``, or later while ``rst_core_n`` is asserted.
 
 Registers
 ---------
@@ -224,7 +225,9 @@ pending value.
      - ``FIFO_OFFSET``
      - RO
      - 0
-     - bits 15:0, (C - j) mod 2^16 of the current start; zero until started
+     - bits 15:0, (C - j) mod 2^16 of the current start. Zero while the
+       FIFO is not started, from the adc reset seen in the core to the next
+       start
    * - 0x05
      - ``LMS_CFG``
      - RW, pending

@@ -132,7 +132,9 @@ module cdc_fifo (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_offset <= '0;
-    end else if (adc_running & start) begin
+    end else if (!adc_running) begin
+      fifo_offset <= '0;
+    end else if (start) begin
       fifo_offset <= core_cycle + 16'd1 - read_pointer;
     end
   end
