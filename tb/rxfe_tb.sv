@@ -159,6 +159,13 @@ module rxfe_tb;
       fail($sformatf("scan_out %h outside shift", scan_out));
   end
 
+  // scan_out sampled just after every edge of the fast and scan clocks too
+  always @(clk_core or adc_clk or scan_clk) begin
+    #0.05;
+    if (!(test_mode && scan_en) && scan_out !== 8'd0)
+      fail($sformatf("scan_out %h outside shift", scan_out));
+  end
+
   `include "rxfe_tb_model.svh"
   `include "rxfe_tb_port.svh"
   `include "rxfe_tb_tests.svh"

@@ -213,6 +213,8 @@
   int  coef_vis [MAX_CLUSTERS][3];
   int  coef_pend [MAX_CLUSTERS][3];
   int  coef_pend_at [MAX_CLUSTERS][3];
+  int  lms_clamp_up = 0;               // steps beyond 17 bits that moved a coefficient to a rail
+  int  lms_clamp_down = 0;
 
   // symbol in progress
   bit  sym_on;
@@ -592,6 +594,10 @@
     for (int cl = 0; cl < ncl; cl++)
       for (int kk = 0; kk < 3; kk++)
         if (coef_pend_at[cl][kk] >= 0 && coef_pend_at[cl][kk] <= cycle) begin
+          if (coef_pend[cl][kk] > 65536 && coef_vis[cl][kk] != 32767)
+            lms_clamp_up++;
+          if (coef_pend[cl][kk] < -65536 && coef_vis[cl][kk] != -32768)
+            lms_clamp_down++;
           coef_vis[cl][kk] = sat16(longint'(coef_vis[cl][kk]) + coef_pend[cl][kk]);
           coef_pend_at[cl][kk] = -1;
         end

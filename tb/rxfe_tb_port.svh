@@ -16,6 +16,7 @@
   bit  access_exempt = 1'b0;           // reset or test mode: no acknowledge timing
   int  core_reset_edges = 0;
   bit  last_access_done = 1'b0;
+  bit  scan_episode = 1'b0;            // shift with scan_clk running: the shift checks judge the port
 
   int  shadow [256];
 
@@ -27,7 +28,7 @@
       if (cfg_irq !== 1'b0)
         fail("cfg_irq high during rst_cfg_n");
       rdata_hold_ok = 1'b0;
-    end else begin
+    end else if (!scan_episode) begin
       if ($isunknown({cfg_ack, cfg_irq}))
         fail("cfg_ack or cfg_irq unknown");
       if (cfg_ack && !ack_prev && !req_prev)
@@ -322,4 +323,39 @@
     @(negedge clk_cfg);
     if (cfg_irq !== level)
       fail($sformatf("%s: cfg_irq %b, expected %b", what, cfg_irq, level));
+  endtask
+
+  // cfg_irq under each IRQ_EN bit alone, under the clear flags only and under all six.
+  // Sticky flags only rise, so one read of STATUS before and one after each level judge it.
+  task automatic irq_sweep(string what);
+    int flags;
+    int later;
+    int enable;
+    int masks [8];
+    bit expected;
+    bit level;
+    enable = shadow[8'h03];
+    reg_read(8'h02, flags);
+    flags &= 32'h3f;
+    if (flags == 0)
+      fail($sformatf("bench: %s: no sticky flag set for the interrupt sweep", what));
+    for (int b = 0; b < 6; b++)
+      masks[b] = 1 << b;
+    masks[6] = ~flags & 32'h3f;
+    masks[7] = 32'h3f;
+    foreach (masks[m]) begin
+      reg_write(8'h03, masks[m]);
+      wait_cfg(4);
+      @(negedge clk_cfg);
+      level = cfg_irq;
+      reg_read(8'h02, later);
+      if ((flags & masks[m]) == 0 && (later & masks[m]) != 0) begin
+        fail($sformatf("%s: STATUS moved from %h to %h during the interrupt sweep", what, flags, later));
+        continue;
+      end
+      expected = (flags & masks[m]) != 0;
+      if (level !== expected)
+        fail($sformatf("%s: cfg_irq %b with STATUS flags %h and IRQ_EN %h, expected %b", what, level, flags, masks[m], expected));
+    end
+    reg_write(8'h03, enable);
   endtask

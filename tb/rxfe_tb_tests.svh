@@ -326,12 +326,12 @@
     reg_write(8'h05, 10);
     reg_write(8'h06, 512 | (8 << 16));
     reg_write(8'h03, 32'h3f);
-    reg_write(8'h07, (10 << 28) | (6 << 16) | 5);
+    reg_write(8'h07, (13 << 28) | (6 << 16) | 5);
     reg_write(8'h08, 1);
     status_expect(ST_ARMED | ST_STARTED, 32'h73f, "workload armed");
 
     ext = 512;
-    symbols = 4;
+    symbols = 8;
     first_a = now_cycle() + 40;
     for (int s = 0; s < symbols; s++)
       schedule_symbol(first_a + s * (ext / 2 + 2048));
@@ -820,6 +820,29 @@
     data_off_to = tick + 2;
     schedule_symbol(a + 2 * len);
     wait_cycle(a + 3 * len + 10);
+
+    // cluster 0 cleared and LMS_MU 0: steps far beyond 17 bits throw the coefficients between the rails
+    for (int k = 0; k < 3; k++)
+      reg_write(8'h11 + k, 0);
+    reg_write(8'h05, 0);
+    reg_write(8'h01, 1 | (((1 << active) - 1) << 8));
+    lms_clamp_up = 0;
+    lms_clamp_down = 0;
+    a = now_cycle() + 30;
+    schedule_symbol(a);
+    wait_cycle(a + 300);
+    reg_write(8'h01, ((1 << active) - 1) << 8);
+    reg_write(8'h05, 9);
+    schedule_symbol(a + len);
+    wait_cycle(a + len + 40);
+    wait_checker();
+    $display("LMS_MU 0: %0d steps clamped up, %0d down", lms_clamp_up, lms_clamp_down);
+    if (lms_clamp_up < 4 || lms_clamp_down < 4)
+      fail($sformatf("bench: only %0d and %0d clamped steps", lms_clamp_up, lms_clamp_down));
+    for (int c = 0; c < active; c++)
+      for (int k = 0; k < 3; k++)
+        reg_expect(8'h11 + 4 * c + k, coef_vis[c][k], "coefficient after clamped steps");
+    wait_cycle(a + 2 * len + 10);
   endtask
 
   // SEARCH
@@ -827,6 +850,8 @@
     int a;
     int data;
     int end_cycle;
+    int magnitude;
+    int rank_count;
     watchdog_ns = 8.0e5;
     ref_amp = 300;
     start_up();
@@ -856,6 +881,7 @@
     end
     wait_sweep_done("low windows");
     irq_expect(1'b1, "SWEEP_DONE interrupt");
+    irq_sweep("SWEEP_DONE");
     check_torn("low windows");
     check_rank_list("low windows");
     if (rk_delay[0] != 1)
@@ -937,6 +963,35 @@
     schedule_symbol(a);
     wait_sweep_done("seventeen windows");
     check_rank_list("seventeen windows");
+    reg_write(8'h02, ST_DONE);
+
+    // The last window holds the strongest reflections, so its last candidate goes to entry 0
+    // of a full list. The list must be final as soon as SWEEP_DONE reads back.
+    afe_echo_on = 1'b1;
+    refl_count = 4;
+    for (int j = 0; j < 4; j++)
+      refl_delay[j] = 4 * 116 + j;
+    refl_gain[0] = 1;
+    refl_gain[1] = -1;
+    refl_gain[2] = 2;
+    refl_gain[3] = -3;
+    reg_write(8'h07, (10 << 28) | (116 << 16) | 100);
+    reg_write(8'h08, 1);
+    a = next_symbol(a, 0);
+    schedule_symbol(a);
+    wait_cycle(a + 16 + 17 * 1024);
+    wait_sweep_done("strongest last");
+    reg_read(8'h80, data);
+    reg_read(8'h81, magnitude);
+    reg_read(8'h09, rank_count);
+    wait_checker();
+    if (rk_n != 64 || rk_delay[0] != 4 * 116 + 3 || rk_acc[0] >= 0)
+      fail($sformatf("bench: strongest last: %0d entries, entry 0 delay %0d acc %0d", rk_n, rk_delay[0], rk_acc[0]));
+    if (data != (rk_delay[0] | ((rk_acc[0] < 0) ? 32'h80000000 : 0)) || magnitude != int'((rk_acc[0] < 0) ? -rk_acc[0] : rk_acc[0])
+        || rank_count != rk_n)
+      fail($sformatf("strongest last: right after SWEEP_DONE entry 0 reads %h %h and RANK_COUNT %0d, final list has %0d %0d and %0d",
+                     data, magnitude, rank_count, rk_delay[0], rk_acc[0], rk_n));
+    check_rank_list("strongest last");
   endtask
 
   function automatic int next_symbol(int previous, int ext);
@@ -1039,6 +1094,7 @@
     irq_expect(1'b1, "CFG_REFUSED interrupt");
     reg_write(8'h02, 32'hffff_fff7);
     irq_expect(1'b1, "W1C of other bits keeps the flag");
+    irq_sweep("CFG_REFUSED");
     reg_write(8'h02, ST_REFUSED);
     irq_expect(1'b0, "CFG_REFUSED cleared");
 
@@ -1075,6 +1131,7 @@
     wait_cycle(a + 800);
     status_expect(ST_SYM_ERROR, ST_SYM_ERROR | ST_RX_GAP, "ref_sym inside a symbol");
     irq_expect(1'b1, "SYM_ERROR interrupt");
+    irq_sweep("SYM_ERROR");
     reg_write(8'h02, ST_SYM_ERROR);
     irq_expect(1'b0, "SYM_ERROR cleared");
     wait_cycle(a + 2060);
@@ -1145,6 +1202,7 @@
     int data;
     int t0;
     int release_tick;
+    int count;
     watchdog_ns = 6.0e5;
     ref_amp = 400;
     start_up();
@@ -1180,6 +1238,7 @@
     wait_start("after rst_adc_n");
     status_expect(ST_RX_GAP, ST_RX_GAP | ST_SYM_ERROR | ST_UNDERFLOW | ST_OVERFLOW, "RX_GAP after rst_adc_n");
     irq_expect(1'b1, "RX_GAP interrupt");
+    irq_sweep("RX_GAP");
     reg_write(8'h02, ST_RX_GAP);
     irq_expect(1'b0, "RX_GAP cleared");
     reg_expect(8'h10, 40, "CL_DELAY kept over rst_adc_n");
@@ -1251,6 +1310,35 @@
     irq_expect(1'b1, "SYM_ERROR after rst_cfg_n");
     reg_write(8'h02, ST_SYM_ERROR);
     wait_cycle(a + 2048 + 10);
+
+    // A cluster at the longest delay right after rst_core_n reads words written before it.
+    // They lie beyond the fill count and must read as zero.
+    seg_break(1'b0);
+    t0 = tick;
+    rst_core_n = 1'b0;
+    shadow_reset();
+    core_wait(8);
+    #(period_ns * 0.4);
+    rst_core_n = 1'b1;
+    release_tick = tick;
+    seg_invalid(t0 + 1, release_tick + 4);
+    wait_start("before the longest delay");
+    afe_offset = seg_off[nseg - 1];
+    afe_rand_even = 0;
+    afe_rand_odd = 0;
+    refl_count = 0;
+    set_reflections(ncl - 1, 2045, 1, 0, -1);
+    cluster_config(ncl - 1, 2045, 2048, 0, -2048);
+    reg_write(8'h01, 1 << (8 + ncl - 1));
+    a = now_cycle() + 10;
+    if (a > 600)
+      fail($sformatf("bench: longest-delay symbol starts at cycle %0d, too late for an unfilled history", a));
+    schedule_symbol(a);
+    wait_cycle(a + 2048 + 10);
+    count = residue(a, 0, 12);
+    $display("longest delay after rst_core_n: %0d non-zero body pairs", count);
+    if (count != 0)
+      fail("reflection at 2045 not cancelled right after rst_core_n");
   endtask
 
   // rst_cfg_n for its minimum length, asserted after `edges` clk_cfg edges of a write
@@ -1552,6 +1640,7 @@
     wait_cycle(now_cycle() + 900);
     status_expect(ST_OVERFLOW, ST_OVERFLOW, "overflow with a fast adc_clk");
     adc_period_ns = period_ns;
+    irq_sweep("FIFO flags");
     reg_write(8'h02, ST_UNDERFLOW | ST_OVERFLOW);
     adc_reset(9, 0.0, "after the FIFO flags");
     reg_write(8'h02, ST_UNDERFLOW | ST_OVERFLOW | ST_RX_GAP);
@@ -1634,6 +1723,7 @@
     join
     if (!done || rdata != ID_VALUE)
       fail($sformatf("read across the mode change returned %h", rdata));
+    shift_with_clock();
     scan_clk_run = 1'b1;
 
     // all resets, then an exact symbol again
@@ -1652,6 +1742,7 @@
         repeat (5) @(posedge clk_cfg);
       end
     join
+    scan_episode = 1'b0;
     pins_off_to = tick;
     shadow_reset();
     release_resets();
@@ -1660,4 +1751,173 @@
     a = now_cycle() + 20;
     schedule_symbol(a);
     wait_cycle(a + 2048 + 10);
+  endtask
+
+  // SHIFT WITH scan_clk RUNNING
+  // The cfg domain runs on scan_clk in shift, so its outputs may move only at rising edges of
+  // scan_clk. Register accesses in shift are judged only while the chains are not stitched
+  // (scan_out stays low), because stitched flops shift instead of working.
+  real scan_rise_ns = -1.0e9;
+  int  scan_rises = 0;
+  bit  chains_live = 1'b0;
+  int  shift_moves = 0;
+  int  shift_stray = 0;                // port outputs moving outside an access
+  bit  shift_access_on = 1'b0;
+  bit  shift_read_on = 1'b0;
+  int  irq_rise_at = -1;
+  int  irq_fall_at = -1;
+
+  always @(posedge scan_clk) begin
+    scan_rise_ns = $realtime;
+    scan_rises++;
+  end
+
+  always @(negedge scan_clk) begin
+    if (test_mode && scan_en && scan_out !== 8'd0)
+      chains_live = 1'b1;
+  end
+
+  always @(cfg_ack or cfg_rdata or cfg_irq) begin
+    if (scan_episode && test_mode && scan_en) begin
+      shift_moves++;
+      if (scan_clk !== 1'b1 || $realtime - scan_rise_ns > 5.0)
+        fail($sformatf("cfg port output moved in shift %0.2f ns after the last scan_clk rise (scan_clk %b)",
+                       $realtime - scan_rise_ns, scan_clk));
+    end
+  end
+
+  always @(cfg_ack) begin
+    if (scan_episode && test_mode && scan_en && !shift_access_on)
+      shift_stray++;
+  end
+
+  always @(cfg_rdata) begin
+    if (scan_episode && test_mode && scan_en && !shift_read_on)
+      shift_stray++;
+  end
+
+  always @(cfg_irq) begin
+    if (scan_episode && test_mode && scan_en) begin
+      if (cfg_irq)
+        irq_rise_at = scan_rises;
+      else
+        irq_fall_at = scan_rises;
+    end
+  end
+
+  // one four-phase access driven on scan_clk; rises counts scan_clk rises from cfg_req to cfg_ack
+  task automatic shift_access(bit we, int addr, int wdata, output int rdata, output int rises, output int ack_at);
+    int start;
+    @(negedge scan_clk);
+    #5.0;
+    rises = -1;
+    rdata = 0;
+    ack_at = -1;
+    if (cfg_ack)
+      shift_stray++;
+    shift_access_on = 1'b1;
+    shift_read_on = !we;
+    cfg_addr = 8'(addr);
+    cfg_we = we;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+    start = scan_rises;
+    while (scan_rises - start < 40) begin
+      @(posedge scan_clk);
+      #1.0;
+      if (cfg_ack) begin
+        rises = scan_rises - start;
+        ack_at = scan_rises;
+        rdata = cfg_rdata;
+        break;
+      end
+    end
+    @(negedge scan_clk);
+    #5.0;
+    cfg_req = 1'b0;
+    shift_read_on = 1'b0;
+    bus_junk();
+    start = scan_rises;
+    while (cfg_ack && scan_rises - start < 40) begin
+      @(posedge scan_clk);
+      #1.0;
+    end
+    shift_access_on = 1'b0;
+  endtask
+
+  task automatic shift_with_clock();
+    int rdata [8];
+    int rises [8];
+    int ack_at [8];
+    int flush;
+    port_lock.get();
+    chains_live = 1'b0;
+    shift_moves = 0;
+    shift_stray = 0;
+    irq_rise_at = -1;
+    irq_fall_at = -1;
+
+    // enter shift by the tester protocol, scan_clk stopped low
+    test_mode = 1'b1;
+    core_wait(6);
+    scan_episode = 1'b1;
+    scan_en = 1'b1;
+    core_wait(10);
+    scan_clk_run = 1'b1;
+    repeat (4) @(posedge scan_clk);
+
+    // The interrupt follows IRQ_EN and the flag it enables. Both fast domains run on
+    // scan_clk, so the FIFO fill stands still and no FIFO flag may be set.
+    shift_access(1'b1, 8'h02, 32'h3f, rdata[0], rises[0], ack_at[0]);
+    shift_access(1'b1, 8'h03, 0, rdata[1], rises[1], ack_at[1]);
+    shift_access(1'b0, 8'h00, 0, rdata[2], rises[2], ack_at[2]);
+    shift_access(1'b1, 8'h10, 21, rdata[3], rises[3], ack_at[3]);
+    irq_rise_at = -1;
+    irq_fall_at = -1;
+    shift_access(1'b1, 8'h03, ST_REFUSED, rdata[4], rises[4], ack_at[4]);
+    repeat (8) @(posedge scan_clk);
+    shift_access(1'b0, 8'h02, 0, rdata[5], rises[5], ack_at[5]);
+    shift_access(1'b1, 8'h02, ST_REFUSED, rdata[6], rises[6], ack_at[6]);
+    repeat (8) @(posedge scan_clk);
+    shift_access(1'b0, 8'h03, 0, rdata[7], rises[7], ack_at[7]);
+
+    // shift on until a stitched chain shows itself at scan_out
+    flush = 0;
+    while (!chains_live && flush < 2048) begin
+      @(posedge scan_clk);
+      flush++;
+    end
+
+    // capture, then func
+    scan_clk_run = 1'b0;
+    if (scan_clk)
+      @(negedge scan_clk);
+    #5.0;
+    scan_en = 1'b0;
+    core_wait(12);
+    test_mode = 1'b0;
+    core_wait(10);
+    port_lock.put();
+
+    if (chains_live) begin
+      $display("shift with scan_clk: chains stitched, %0d port output changes, all at scan_clk rises", shift_moves);
+      return;
+    end
+    $display("shift with scan_clk: cfg_ack %0d scan_clk rises after cfg_req, cfg_irq at +%0d and +%0d",
+             rises[2], irq_rise_at - ack_at[4], irq_fall_at - ack_at[6]);
+    for (int i = 0; i < 8; i++)
+      if (rises[i] != rises[2] || rises[i] < 4 || rises[i] > 10)
+        fail($sformatf("shift access %0d: cfg_ack after %0d scan_clk rises (ID read %0d)", i, rises[i], rises[2]));
+    if (rdata[2] != ID_VALUE)
+      fail($sformatf("ID read in shift returned %h", rdata[2]));
+    if ((rdata[5] & (ST_REFUSED | ST_UNDERFLOW | ST_OVERFLOW)) != ST_REFUSED)
+      fail($sformatf("STATUS read in shift returned %h, expected CFG_REFUSED and no FIFO flag", rdata[5]));
+    if (rdata[7] != ST_REFUSED)
+      fail($sformatf("IRQ_EN read in shift returned %h", rdata[7]));
+    if (irq_rise_at < 0 || irq_rise_at - ack_at[4] < 0 || irq_rise_at - ack_at[4] > 4)
+      fail($sformatf("cfg_irq did not rise within 4 scan_clk rises of the IRQ_EN write (%0d)", irq_rise_at - ack_at[4]));
+    if (irq_fall_at < 0 || irq_fall_at - ack_at[6] < 0 || irq_fall_at - ack_at[6] > 4)
+      fail($sformatf("cfg_irq did not fall within 4 scan_clk rises of the W1C (%0d)", irq_fall_at - ack_at[6]));
+    if (shift_stray != 0)
+      fail($sformatf("%0d moves of cfg_ack or cfg_rdata in shift outside an access", shift_stray));
   endtask
