@@ -89,7 +89,7 @@ module rx_window (
       log2_kept <= '0;
       head_ok <= 1'b0;
     end else if (accept) begin
-      phase <= (win_ext_len[10:1] == 0) ? BODY : EXTENSION;
+      phase <= phase_t'((win_ext_len[10:1] == 0) ? BODY : EXTENSION);
       left <= {1'b0, win_ext_len[10:1]} - 11'd1;
       log2_kept <= win_log2;
       head_ok <= 1'b1;
