@@ -78,8 +78,7 @@ check-tm2:
 check-tm2-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECKS_PYTHON) tests/cases/check_tm2/make_bad_gds.py $(CHECKS_DIR)/tm2_bad.gds
-	cmp $(CHECKS_DIR)/tm2_bad.gds tests/cases/check_tm2/tm2_bad.gds
-	! $(CHECKS_PYTHON) scripts/check_tm2.py tests/cases/check_tm2/tm2_bad.gds --allow-shapes > $(CHECKS_DIR)/tm2_bad.txt
+	! $(CHECKS_PYTHON) scripts/check_tm2.py $(CHECKS_DIR)/tm2_bad.gds --allow-shapes > $(CHECKS_DIR)/tm2_bad.txt
 	test "$$(grep -c 'TM2.bR space 3.000 um' $(CHECKS_DIR)/tm2_bad.txt)" = 2
 	@cat $(CHECKS_DIR)/tm2_bad.txt
 

@@ -43,7 +43,7 @@ box(160, 0, 183, 10)
 # a pin label alone is allowed
 top.shapes(label).insert(db.DText("VDD", db.DTrans(db.DVector(5, 100))))
 
-target = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).with_name("tm2_bad.gds")
+target = Path(sys.argv[1])
 options = db.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 layout.write(str(target), options)
