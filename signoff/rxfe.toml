@@ -36,3 +36,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds test_mode and scan_en low"
+
+# POWER
+[power]
+workload = "test=workload"

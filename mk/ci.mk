@@ -1,0 +1,17 @@
+# CONTINUOUS INTEGRATION
+# The signoff groups that need only the sources, the model's own tests, the flow through global placement with
+# its checks in every mode, and the early sign-off on the placed database.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-signoff ci-model ci-early
+
+ci: ci-model ci-signoff ci-flow ci-early
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-signoff:
+	signoff run signoff/rxfe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+ci-early: ci-flow
+	signoff run signoff/rxfe.toml --early $(FLOW_BUILD)/gplace.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
