@@ -11,13 +11,19 @@ export FLOW_SDC := constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 MODES := func shift capture
 
-.PHONY: synth scan floorplan pdn gplace place ci-flow check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth scan floorplan pdn gplace scan-stitch place trunk-estimate cts route final eco ci-flow check-floorplan check-floorplan-bad early FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 scan: $(FLOW_BUILD)/scan.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 gplace: $(FLOW_BUILD)/gplace.odb
+scan-stitch: $(FLOW_BUILD)/scan_stitch.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+droute: $(FLOW_BUILD)/droute.odb
+eco: $(FLOW_BUILD)/eco.odb
+final: $(FLOW_BUILD)/final.gds
 
 # STAGE INPUTS
 # A stage's .sum file lists the checksums of its inputs and is rewritten only when one changes, so a stage
@@ -51,22 +57,61 @@ $(eval $(call stage,scan,$(FLOW_BUILD)/1_synth.v $(SDC_FILES)))
 $(eval $(call stage,floorplan,$(FLOW_BUILD)/scan.odb flow/pins.tcl $(SDC_FILES)))
 $(eval $(call stage,pdn,$(FLOW_BUILD)/floorplan.odb))
 $(eval $(call stage,gplace,$(FLOW_BUILD)/pdn.odb $(SDC_FILES)))
-$(eval $(call stage,place,$(FLOW_BUILD)/gplace.odb $(SDC_FILES)))
+$(eval $(call stage,scan_stitch,$(FLOW_BUILD)/gplace.odb))
+$(eval $(call stage,place,$(FLOW_BUILD)/scan_stitch.odb $(SDC_FILES)))
+$(eval $(call stage,cts,$(FLOW_BUILD)/place.odb flow/clock_trunk.tcl flow/clock_report.tcl $(SDC_FILES)))
+$(eval $(call stage,route,$(FLOW_BUILD)/cts.odb $(SDC_FILES)))
+$(eval $(call stage,droute,$(FLOW_BUILD)/route.odb))
+$(eval $(call stage,eco,$(FLOW_BUILD)/droute.odb $(SDC_FILES)))
+
+# FINAL VIEWS
+# The GDS is streamed from the DEF with the platform's layer map. The LEF paths in the KLayout technology
+# count from the DEF's folder, so it is written there.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+$(FLOW_BUILD)/final.sum: $(FLOW_BUILD)/eco.odb flow/final.tcl flow/load.tcl flow/clock_report.tcl $(SDC_FILES) FORCE
+	$(hash_inputs)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum
+	FINAL_FROM=eco FINAL_NAME=final $(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }
+
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM LEFs also describe their bit-cell kits, which no GDS holds and no instance uses.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_.*' klayout -zz -rd design_name=rxfe -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(FLOW_BUILD)/final_tmp.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
+	mv $(FLOW_BUILD)/final_tmp.gds $@
+
+# CLOCK TRUNK ESTIMATE
+trunk-estimate: $(FLOW_BUILD)/place.odb
+	$(OPENROAD) flow/trunk_estimate.tcl > $(FLOW_BUILD)/trunk_estimate.log 2>&1 || { tail -20 $(FLOW_BUILD)/trunk_estimate.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/trunk_estimate.rpt
+
+# PICTURES
+.PHONY: pictures
+pictures: $(FLOW_BUILD)/place.png $(FLOW_BUILD)/final.png
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/$*.def $@
 
 # CI
-ci-flow: $(FLOW_BUILD)/gplace.odb
+ci-flow: $(FLOW_BUILD)/scan_stitch.odb
 	@for mode in $(MODES); do \
 	  FLOW_SDC=constraints/$$mode.sdc $(OPENROAD) flow/checks.tcl > $(FLOW_BUILD)/checks_$$mode.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/checks_$$mode.log; exit 1; }; \
 	  tail -1 $(FLOW_BUILD)/checks_$$mode.log; \
 	done
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/gplace.odb
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/scan_stitch.odb
 
 check-floorplan: $(FLOW_BUILD)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $<
 
 # The damaged copy must fail the floorplan check with the faults that the case names.
-check-floorplan-bad: $(FLOW_BUILD)/gplace.odb
+check-floorplan-bad: $(FLOW_BUILD)/scan_stitch.odb
 	BAD_INPUT=$< BAD_OUTPUT=$(FLOW_BUILD)/bad_floorplan.odb $(OPENROAD) tests/cases/floorplan_bad.tcl > $(FLOW_BUILD)/bad_floorplan.log 2>&1
 	! $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/bad_floorplan.odb > $(FLOW_BUILD)/bad_floorplan.txt 2>&1
 	grep -q "orientation" $(FLOW_BUILD)/bad_floorplan.txt
@@ -75,3 +120,18 @@ check-floorplan-bad: $(FLOW_BUILD)/gplace.odb
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run signoff/rxfe.toml -j 8 --early $< --out $(FLOW_BUILD)/early
+
+# CHECKS, CI AND SIGN-OFF
+include mk/checks.mk
+include mk/scan.mk
+include mk/ci.mk
+
+# The whole sign-off from a clean checkout: the flow to GDS, the signoff command and the project's own checks.
+.PHONY: signoff own-checks
+signoff: final
+	signoff run signoff/rxfe.toml -j 8 --out build/signoff/rxfe
+	$(MAKE) own-checks
+
+own-checks: final
+	$(MAKE) check-scan check-occ check-xprop check-tm2 check-clock-tree check-floorplan \
+	  FINAL_SPEF_SLOW=$(FLOW_BUILD)/final.spef FINAL_SPEF_FAST=$(FLOW_BUILD)/final.spef

@@ -37,4 +37,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$scan_outside -max $scan_budget $scan_inputs
   set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]
   set_output_delay {*}$scan_outside -max $scan_budget [get_ports scan_out*]
+} else {
+  # func and capture: scan_in reaches only the scan data pin of the first flop of each chain, which is not
+  # selected while scan_en is low. It is timed against clk_core at the register port's 40% so that no
+  # endpoint is left unconstrained.
+  set scan_inputs [get_ports scan_in*]
+  set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+  set_input_delay {*}$core_outside -max [expr {0.4 * [get_property [get_clocks clk_core] period]}] $scan_inputs
 }

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-load_stage gplace
+load_stage scan_stitch
 set block [ord::get_db_block]
 set failures {}
 

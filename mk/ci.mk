@@ -14,4 +14,4 @@ ci-signoff:
 	signoff run signoff/rxfe.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 ci-early: ci-flow
-	signoff run signoff/rxfe.toml --early $(FLOW_BUILD)/gplace.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run signoff/rxfe.toml --early $(FLOW_BUILD)/scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early

@@ -20,6 +20,8 @@ UTILIZATION_TOLERANCE = 0.5
 ADDED_CELLS = re.compile(r"sg13g2_(buf|dlygate)\w*")
 HALO_UM = 10.0
 MINIMUM_CHANNEL_UM = 80.0
+EDGE_UM = 5.0
+SOUTH_CENTRE_UM = 100.0
 HISTORY = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 HEAD = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 RANK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -77,63 +79,101 @@ def check_utilization(block, core):
         fail(f"core outline {width:.0f} x {height:.0f} um is not near 3:2")
 
 
+def cluster_index(name):
+    match = re.search(r"cluster\\?\[(\d+)\\?\]", name)
+    return int(match.group(1)) if match else None
+
+
+def arrangement(db, block, core):
+    """The floorplan's rule: three macros a row only with channels of at least 80 um."""
+    width = microns(block, db.findMaster(HISTORY).getWidth())
+    channel = ((core[2] - core[0]) - 3 * width) / 2
+    return ("three_per_row" if channel >= MINIMUM_CHANNEL_UM else "two_per_row"), channel
+
+
 def macro_rows(block, core):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     boxes = {inst.getName(): box_um(block, inst.getBBox()) for inst in macros}
-    middle = (core[1] + core[3]) / 2
-    north = sorted((i for i in macros if i.getMaster().getName() != RANK and boxes[i.getName()][1] > middle),
+    north = sorted((i for i in macros if core[3] - boxes[i.getName()][3] <= EDGE_UM),
                    key=lambda i: boxes[i.getName()][0])
-    south = sorted((i for i in macros if i.getMaster().getName() != RANK and boxes[i.getName()][3] < middle),
+    south = sorted((i for i in macros if boxes[i.getName()][1] - core[1] <= EDGE_UM),
                    key=lambda i: boxes[i.getName()][0])
     return macros, boxes, north, south
 
 
-def check_macros(block, core, macros, boxes, north, south):
+def role(inst):
+    name = inst.getName()
+    master = inst.getMaster().getName()
+    if master == RANK:
+        return "rank"
+    if master == HEAD:
+        return "head"
+    if "search" in name:
+        return "search"
+    return f"cluster{cluster_index(name)}"
+
+
+def check_macros(block, core, layout, macros, boxes, north, south):
     history = [i for i in macros if i.getMaster().getName() == HISTORY]
     ranks = [i for i in macros if i.getMaster().getName() == RANK]
     heads = [i for i in macros if i.getMaster().getName() == HEAD]
-    if len(history) != 5 or len(ranks) != 1 or len(heads) != 1:
-        fail(f"expected 5 history, 1 head and 1 rank memory, found {len(history)}, {len(heads)}, {len(ranks)}")
+    if len(history) != 4 or len(ranks) != 1 or len(heads) != 1:
+        fail(f"expected 4 history, 1 head and 1 rank memory, found {len(history)}, {len(heads)}, {len(ranks)}")
         return
-    north_names = [i.getName() for i in north]
-    south_names = [i.getName() for i in south]
-    print("north row:", " ".join(north_names))
-    print("south row:", " ".join(south_names))
+    north_roles = [role(i) for i in north]
+    south_roles = [role(i) for i in south]
+    print("north row:", " ".join(i.getName() for i in north))
+    print("south row:", " ".join(i.getName() for i in south))
 
-    for row, edge, orientation in ((north, "north", "R0"), (south, "south", "MX")):
-        if len(row) > 3:
-            fail(f"{edge} row holds {len(row)} macros")
-        for inst in row:
-            box = boxes[inst.getName()]
-            if inst.getOrient() != orientation:
-                fail(f"{inst.getName()} has orientation {inst.getOrient()}, the {edge} row needs {orientation} (pins facing the band)")
-            gap = core[3] - box[3] if edge == "north" else box[1] - core[1]
-            if gap > 5.0:
-                fail(f"{inst.getName()} stands {gap:.1f} um off the {edge} core edge")
+    if layout == "three_per_row":
+        expected_north = ["cluster0", "cluster1", "search"]
+        expected_south = ["cluster2", "head"]
+    else:
+        expected_north = ["cluster0", "search"]
+        expected_south = ["cluster1", "cluster2"]
+    if north_roles != expected_north:
+        fail(f"north row holds {north_roles} from west to east, the arrangement needs {expected_north}")
+    if south_roles != expected_south:
+        fail(f"south row holds {south_roles} from west to east, the arrangement needs {expected_south}")
+
+    # Pins face the band: down (R0) along the north edge, up (MX) along the south edge and in the band.
+    for inst in macros:
+        orientation = "R0" if role(inst) in expected_north else "MX"
+        if inst.getOrient() != orientation:
+            fail(f"{inst.getName()} has orientation {inst.getOrient()}, the arrangement needs {orientation} (pins facing the band)")
+    for row, edge in ((north, "north"), (south, "south")):
+        if row:
+            if boxes[row[0].getName()][0] - core[0] > EDGE_UM:
+                fail(f"{row[0].getName()} does not stand at the west end of the {edge} row")
+            if core[2] - boxes[row[-1].getName()][2] > EDGE_UM:
+                fail(f"{row[-1].getName()} does not stand at the east end of the {edge} row")
         for left, right in zip(row, row[1:]):
             channel = boxes[right.getName()][0] - boxes[left.getName()][2]
             if channel < MINIMUM_CHANNEL_UM:
                 fail(f"channel {left.getName()} | {right.getName()} is {channel:.1f} um")
 
-    if [n for n in north_names if "search" in n] != [north_names[-1]] or sum("cluster" in n for n in north_names) != 2:
-        fail("north row must hold two cluster memories and the search memory at its east end")
-    if sum("cluster" in n for n in south_names) != 2 or heads[0].getName() != south_names[-1]:
-        fail("south row must hold two cluster memories and the head memory at its east end")
-
+    south_top = max((boxes[i.getName()][3] for i in south), default=core[1])
+    north_bottom = min((boxes[i.getName()][1] for i in north), default=core[3])
     rank = ranks[0]
     rank_box = boxes[rank.getName()]
-    search = [i for i in north if "search" in i.getName()]
-    if rank.getOrient() != "MX":
-        fail(f"{rank.getName()} has orientation {rank.getOrient()}, it needs MX (pins up, facing the search logic)")
+    search = [i for i in north if role(i) == "search"]
     if search:
         search_box = boxes[search[0].getName()]
         if not (rank_box[3] < search_box[1] and rank_box[0] < search_box[2] and search_box[0] < rank_box[2]):
             fail(f"{rank.getName()} is not in the band under the search memory")
-    if any(rank_box[1] < boxes[i.getName()][3] for i in south):
-        fail(f"{rank.getName()} is not above the south row")
+    if not (south_top < rank_box[1] and rank_box[3] < north_bottom):
+        fail(f"{rank.getName()} is not in the band between the rows")
+
+    if layout == "two_per_row":
+        head = heads[0]
+        head_box = boxes[head.getName()]
+        if not (south_top < head_box[1] and head_box[3] < north_bottom):
+            fail(f"{head.getName()} is not in the band between the rows")
+        if core[2] - head_box[2] > EDGE_UM or head_box[0] - rank_box[2] < MINIMUM_CHANNEL_UM - 0.5:
+            fail(f"{head.getName()} is not at the east end of the band, east of the rank memory")
 
 
-def check_keepouts(block, macros, boxes, north, south):
+def check_keepouts(block, core, layout, macros, boxes, north, south):
     for inst in macros:
         box = boxes[inst.getName()]
         halo = (box[0] - HALO_UM + 0.01, box[1] - HALO_UM + 0.01, box[2] + HALO_UM - 0.01, box[3] + HALO_UM - 0.01)
@@ -141,19 +181,24 @@ def check_keepouts(block, macros, boxes, north, south):
             if overlaps(halo, box_um(block, row.getBBox())):
                 fail(f"row {row.getName()} runs inside the {HALO_UM} um halo of {inst.getName()}")
                 break
-    soft = [box_um(block, b.getBBox()) for b in block.getBlockages() if b.isSoft()]
-    for row in (north, south):
-        for left, right in zip(row, row[1:]):
-            x1, x2 = boxes[left.getName()][2], boxes[right.getName()][0]
-            if not any(b[0] < x2 and x1 < b[2] for b in soft):
-                fail(f"no soft blockage in the channel {left.getName()} | {right.getName()}")
+    blockages = [(box_um(block, b.getBBox()), b.isSoft()) for b in block.getBlockages()]
+    for left, right in zip(north, north[1:]):
+        x1, x2 = boxes[left.getName()][2], boxes[right.getName()][0]
+        if not any(soft and b[0] < x2 and x1 < b[2] for b, soft in blockages):
+            fail(f"no soft blockage in the channel {left.getName()} | {right.getName()}")
+    # The south row's open middle takes the reference registers and their fan-out.
+    middle = (core[0] + core[2]) / 2
+    south_top = max((boxes[i.getName()][3] for i in south), default=core[1])
+    for b, soft in blockages:
+        if b[0] < middle < b[2] and b[1] < south_top:
+            fail(f"a blockage at {b} covers the middle of the south edge")
 
 
 def channels(boxes, row):
     return [(boxes[a.getName()][2], boxes[b.getName()][0]) for a, b in zip(row, row[1:])]
 
 
-def check_pins(block, die, boxes, north, south):
+def check_pins(block, die, core, boxes, north, south):
     sides = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -173,7 +218,7 @@ def check_pins(block, die, boxes, north, south):
             side = "north"
         else:
             side = "inside"
-        sides[bterm.getName()] = (side, (box[0] + box[2]) / 2)
+        sides[bterm.getName()] = (side, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
     def expect(pattern, side):
         names = [n for n in sides if re.fullmatch(pattern, n)]
@@ -184,8 +229,8 @@ def check_pins(block, die, boxes, north, south):
                 fail(f"pin {name} is on the {sides[name][0]} side, expected {side}")
         return names
 
-    expect(r"afe_data\[\d+\]|adc_clk|rst_adc_n", "west")
-    expect(r"fft_data\[\d+\]|fft_valid|fft_sym", "east")
+    west_pins = expect(r"afe_data\[\d+\]|adc_clk|rst_adc_n", "west")
+    east_pins = expect(r"fft_data\[\d+\]|fft_valid|fft_sym", "east")
     north_pins = expect(r"cfg_.*|clk_core|rst_core_n|clk_cfg|rst_cfg_n|scan_.*|test_mode", "north")
     south_pins = expect(r"ref_data\[\d+\]|ref_sym", "south")
 
@@ -197,12 +242,19 @@ def check_pins(block, die, boxes, north, south):
     for name in north_pins:
         if channel_of(name, north_channels) is None:
             fail(f"pin {name} is not in a channel between north macros")
-    if channel_of("clk_core", north_channels) != channel_of("scan_clk", north_channels):
+    if "clk_core" in sides and "scan_clk" in sides and \
+            channel_of("clk_core", north_channels) != channel_of("scan_clk", north_channels):
         fail("clk_core and scan_clk are not in the same north channel")
     south_channels = channels(boxes, south)
+    middle = (die[0] + die[2]) / 2
     for name in south_pins:
-        if channel_of(name, south_channels) is None:
-            fail(f"pin {name} is not in a channel between south macros")
+        if channel_of(name, south_channels) is None or abs(sides[name][1] - middle) > SOUTH_CENTRE_UM:
+            fail(f"pin {name} is not at the centre of the south edge between the south macros")
+    south_top = max((boxes[i.getName()][3] for i in south), default=core[1])
+    north_bottom = min((boxes[i.getName()][1] for i in north), default=core[3])
+    for name in west_pins + east_pins:
+        if not south_top < sides[name][2] < north_bottom:
+            fail(f"pin {name} is not beside the band between the macro rows")
 
 
 def check_layers(db, block):
@@ -252,6 +304,105 @@ def check_layers(db, block):
         fail("the block has no supply pins")
 
 
+CHAIN_COUNT = 8
+LOCKUP = "sg13g2_dllrq_1"
+DOMAIN_ROOTS = {"u_occ_adc.u_out_mux": "adc", "u_occ_core.u_out_mux": "core", "u_clk_test_mux.u_mux": "cfg"}
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)\w*")
+
+
+def clock_domain(inst):
+    net = inst.findITerm("CLK").getNet() if inst.findITerm("CLK") else inst.findITerm("GATE_N").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+        if driver is None:
+            return None
+        source = driver.getInst()
+        if source.getName() in DOMAIN_ROOTS:
+            return DOMAIN_ROOTS[source.getName()]
+        clock_input = source.findITerm("CLK") or source.findITerm("A")
+        if clock_input is None:
+            return None
+        net = clock_input.getNet()
+    return None
+
+
+def next_in_chain(net, gate):
+    """The scan input that a chain net feeds, through any buffers that repair put on it."""
+    for _ in range(16):
+        if net is None:
+            return None
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if (pin == "SCD" or (pin == "D" and inst.getMaster().getName() == LOCKUP) or
+                    (inst.getName() == gate and pin == "A")):
+                return iterm
+        buffers = [i for i in net.getITerms() if i.isInputSignal() and PASS_THROUGH.fullmatch(i.getInst().getMaster().getName())]
+        if len(buffers) != 1:
+            return None
+        net = next(i for i in buffers[0].getInst().getITerms() if i.isOutputSignal()).getNet()
+    return None
+
+
+def check_chains(block):
+    scan_flops = {i.getName() for i in block.getInsts() if i.findITerm("SCD") is not None}
+    lengths = []
+    seen = set()
+    for chain in range(CHAIN_COUNT):
+        gate = f"u_scan_out.u_gate_{chain}"
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None or block.findInst(gate) is None:
+            fail(f"chain {chain} has no scan_in port or no output gate {gate}")
+            continue
+        net, flops, domains, changes, last = port.getNet(), [], [], 0, None
+        while True:
+            iterm = next_in_chain(net, gate)
+            if iterm is None:
+                fail(f"chain {chain} breaks after {len(flops)} flops")
+                break
+            inst = iterm.getInst()
+            if inst.getName() == gate:
+                break
+            if inst.getMaster().getName() == LOCKUP:
+                changes += 1
+                latch_domain = clock_domain(inst)
+                net = inst.findITerm("Q").getNet()
+                iterm = next_in_chain(net, gate)
+                if iterm is None or iterm.getInst().getName() == gate:
+                    fail(f"chain {chain} ends on a lockup latch")
+                    break
+                if domains and latch_domain != domains[-1]:
+                    fail(f"lockup latch {inst.getName()} is not clocked by the launching domain {domains[-1]}")
+                if domains and clock_domain(iterm.getInst()) == domains[-1]:
+                    fail(f"lockup latch {inst.getName()} stands where the domain does not change")
+                inst = iterm.getInst()
+            elif domains and clock_domain(inst) != domains[-1]:
+                fail(f"chain {chain} changes from {domains[-1]} to {clock_domain(inst)} at {inst.getName()} without a lockup latch")
+            if inst.getName() in seen:
+                fail(f"chain {chain} passes {inst.getName()} twice")
+                break
+            seen.add(inst.getName())
+            flops.append(inst.getName())
+            domains.append(clock_domain(inst))
+            net = inst.findITerm("Q").getNet()
+        if flops and re.search(r"u_sync|stage1", flops[-1]):
+            fail(f"chain {chain} ends on the synchronizer flop {flops[-1]}")
+        if flops and flops[0].startswith("u_occ_"):
+            fail(f"chain {chain} holds OCC flops")
+        lengths.append(len(flops))
+        print(f"chain {chain}: {len(flops)} flops, {changes} lockup latches, domains {' '.join(dict.fromkeys(d or '?' for d in domains))}")
+    if lengths and max(lengths) - min(lengths) > 1:
+        fail(f"chain lengths {min(lengths)} to {max(lengths)} are not balanced")
+    missing = scan_flops - seen
+    if missing:
+        fail(f"{len(missing)} scan flops are on no chain, {sorted(missing)[0]} among them")
+    occ = [name for name in seen if name.startswith("u_occ_")]
+    if occ:
+        fail(f"OCC flops on a chain: {occ[:3]}")
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: check_floorplan.py PLACED.odb")
@@ -260,11 +411,14 @@ def main():
     core = box_um(block, block.getCoreArea())
     print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
     check_utilization(block, core)
+    layout, channel = arrangement(db, block, core)
+    print(f"arrangement {layout}: a row of three history macros would leave {channel:.2f} um channels")
     macros, boxes, north, south = macro_rows(block, core)
-    check_macros(block, core, macros, boxes, north, south)
-    check_keepouts(block, macros, boxes, north, south)
-    check_pins(block, die, boxes, north, south)
+    check_macros(block, core, layout, macros, boxes, north, south)
+    check_keepouts(block, core, layout, macros, boxes, north, south)
+    check_pins(block, die, core, boxes, north, south)
     check_layers(db, block)
+    check_chains(block)
     if failures:
         print("FLOORPLAN CHECK FAILED")
         for failure in failures:
