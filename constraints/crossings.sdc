@@ -11,6 +11,17 @@ dict for {reset_port reset_clock} $reset_clocks {
   set_false_path -hold -from [get_ports $reset_port]
 }
 
+# SCAN INPUTS OUTSIDE SHIFT
+# In func and capture scan_in reaches only the scan data pin of the first flop of each chain, which scan_en
+# deselects, and the tester holds it still. It is bounded like an asynchronous input, because the limits give
+# it a budget in shift alone.
+if {$mode in {func capture}} {
+  set scan_inputs [get_ports scan_in*]
+  set_input_delay 0.0 -clock clk_core $scan_inputs
+  set_max_delay $crossing_bound -ignore_clock_latency -from $scan_inputs
+  set_false_path -hold -from $scan_inputs
+}
+
 if {$mode in {func capture}} {
   # ADC TO CORE
   # The FIFO write pointer is Gray coded into a two-flop synchronizer, a FIFO word is read only once the

@@ -1,13 +1,17 @@
 source /opt/signoff/sdc.tcl
 
+# In shift both fast domains run on scan_clk, which then launches and captures every datapath port.
+set adc_clock [expr {$mode eq "shift" ? "scan_clk" : "adc_clk"}]
+set core_clock [expr {$mode eq "shift" ? "scan_clk" : "clk_core"}]
+
 # AFE BUS
 # The AFE forwards adc_clk with its samples, so the window counts from the clock at our pin.
 set afe_inputs [get_ports afe_data*]
-set_input_delay -clock adc_clk -min 1.2 $afe_inputs
-set_input_delay -clock adc_clk -max 5.2 $afe_inputs
+set_input_delay -clock $adc_clock -min 1.2 $afe_inputs
+set_input_delay -clock $adc_clock -max 5.2 $afe_inputs
 
 # REFERENCE INPUT
-set core_outside [at_mean_arrival clk_core]
+set core_outside [at_mean_arrival $core_clock]
 set ref_inputs [get_ports {ref_data* ref_sym}]
 set_input_delay {*}$core_outside -min 0.0 $ref_inputs
 set_input_delay {*}$core_outside -max 4.2 $ref_inputs
@@ -37,11 +41,4 @@ if {$mode eq "shift"} {
   set_input_delay {*}$scan_outside -max $scan_budget $scan_inputs
   set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]
   set_output_delay {*}$scan_outside -max $scan_budget [get_ports scan_out*]
-} else {
-  # func and capture: scan_in reaches only the scan data pin of the first flop of each chain, which is not
-  # selected while scan_en is low. It is timed against clk_core at the register port's 40% so that no
-  # endpoint is left unconstrained.
-  set scan_inputs [get_ports scan_in*]
-  set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-  set_input_delay {*}$core_outside -max [expr {0.4 * [get_property [get_clocks clk_core] period]}] $scan_inputs
 }
