@@ -8,6 +8,7 @@ import klayout.lay as lay
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram")
 layout_file, image_file = sys.argv[1:3]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 
 # LAYOUT
 options = db.LoadLayoutOptions()
@@ -31,5 +32,5 @@ view.set_config("cell-box-color", "#4060a0")
 view.set_config("no-stipple", "true")
 view.max_hier_levels = 1
 view.zoom_fit()
-view.save_image(image_file, 1600, 1100)
+view.save_image(image_file, width, round(width * 11 / 16))
 print(f"wrote {image_file}")

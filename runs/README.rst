@@ -52,3 +52,14 @@ corner. A dash means the stage was not reached.
      - 37,877
      - -
      - `first synthesis <first_synthesis.rst>`_
+   * - route-1
+     - 72aa2be
+     - GDS, whole sign-off
+     - +0.041 (func), -7.967 (shift outputs)
+     - 0 (func)
+     - +0.016 (func), -0.506 (shift)
+     - 0
+     - 0
+     - 37,877
+     - 656,750
+     - `route 1 <route_1.rst>`_
