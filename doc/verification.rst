@@ -121,8 +121,9 @@ Own scripts
    * - ``scripts/occ_sim.py``
      - both OCCs through every mode change, phase swept in 95 steps over a
        period: exactly two functional pulses per capture, no phase under 45%
-     - passes on RTL. The gate-level run with back-annotated delays is listed
-       in ``signoff/pending``
+     - passes on RTL. At gate level on route-1, cut to the 103 cells that feed
+       the OCC outputs, with back-annotated delays, it fails at both corners,
+       because the unbuffered ``scan_en`` net reaches the adc OCC 70 ns late
    * - ``scripts/xprop_sim.py``
      - four-state start, no control output unknown after reset
      - passes on RTL and on the placed netlist without delays

@@ -8,7 +8,7 @@ FINAL_SPEF_SLOW ?=
 FINAL_SPEF_FAST ?=
 FINAL_NETLIST ?= $(CHECKS_DIR)/final.v
 OCC_STEPS ?= 95
-OCC_GATE_STEPS ?= 48
+OCC_GATE_STEPS ?= 377
 TM2_GDS ?= build/flow/final.gds
 CLOCK_TREE_ODB ?= $(FINAL_ODB)
 CLOCK_TREE_SPEF_SLOW ?= $(FINAL_SPEF_SLOW)
@@ -37,11 +37,13 @@ check-occ: check-occ-rtl check-occ-gate
 check-occ-rtl:
 	$(CHECKS_PYTHON) scripts/occ_sim.py --steps $(OCC_STEPS) --out $(CHECKS_DIR)/occ_rtl
 
-# Icarus with the whole block's delays is slow, so the gate-level sweep takes 0.2 ns steps by default.
+# Only the fan-in cone of the two OCC outputs is simulated, with the block's own delays for its cells and wires.
+# It runs in seconds, so the phase is swept in 25 ps steps.
 check-occ-gate: $(CHECKS_DIR)/final_slow.sdf $(CHECKS_DIR)/final_fast.sdf
 	@failed=0; for corner in slow fast; do \
-	  $(CHECKS_PYTHON) scripts/occ_sim.py --netlist $(CHECKS_DIR)/final_$$corner.v \
-	    --sdf $(CHECKS_DIR)/final_$$corner.sdf --steps $(OCC_GATE_STEPS) --timeout 21600 --out $(CHECKS_DIR)/occ_$$corner || failed=1; \
+	  $(CHECKS_PYTHON) scripts/occ_sim.py --netlist $(CHECKS_DIR)/final_$$corner.v --cut \
+	    --sdf $(CHECKS_DIR)/final_$$corner.sdf --steps $(OCC_GATE_STEPS) --timeout 900 \
+	    --out $(CHECKS_DIR)/occ_cut/$$corner || failed=1; \
 	done; exit $$failed
 
 # The OCC whose select follows scan_en must fail with narrow pulses.

@@ -8,6 +8,7 @@ import time
 from pathlib import Path
 
 from netlist_names import plain_name, plain_netlist, plain_sdf
+from occ_cut import OUTPUTS, CutError, cut, restrict_sdf
 
 ROOT = Path(__file__).resolve().parent.parent
 SRAMS = ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
@@ -50,6 +51,7 @@ def main():
     parser = argparse.ArgumentParser(description="OCC pulse simulation in Icarus")
     parser.add_argument("--netlist", help="gate-level netlist (default: the RTL of rtl/files.f)")
     parser.add_argument("--sdf", help="delays for the netlist, written by OpenSTA")
+    parser.add_argument("--cut", action="store_true", help="simulate only the fan-in cone of both OCC outputs")
     parser.add_argument("--root", default=str(ROOT), help="checkout whose rtl/files.f is simulated")
     parser.add_argument("--occ", help="replacement for rtl/occ.sv in an RTL run")
     parser.add_argument("--steps", type=int, default=95, help="phase steps across one functional period")
@@ -63,6 +65,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     if args.sdf and not args.netlist:
         fail("--sdf needs --netlist")
+    if args.cut and not args.netlist:
+        fail("--cut needs --netlist")
 
     # SOURCES AND PROBES
     defines = []
@@ -71,6 +75,27 @@ def main():
         netlist = Path(args.netlist).resolve()
         if not netlist.is_file():
             fail(f"missing netlist {netlist}")
+        sdf = Path(args.sdf).resolve() if args.sdf else None
+        if sdf and not sdf.is_file():
+            fail(f"missing SDF {sdf}")
+
+        # The cone keeps the original instance names, so the SDF of the whole block applies to it
+        # once the entries of every other instance are dropped.
+        if args.cut:
+            try:
+                kept, ports, cells = cut(netlist, kit_models(), out / "occ_cut.v")
+                print(f"cone of the OCC outputs: {len(kept)} cells from ports {' '.join(sorted(ports))}")
+                if sdf:
+                    interconnects, annotated, missing = restrict_sdf(sdf, out / "occ_cut.sdf", kept)
+                    untimed = {name for name in missing if cells[name].startswith("sg13g2_tie")}
+                    if missing - untimed:
+                        fail(f"{sdf} has no delays for {' '.join(sorted(missing - untimed)[:5])}")
+                    print(f"delays kept: {annotated} cells, {interconnects} interconnects")
+                    sdf = out / "occ_cut.sdf"
+            except CutError as error:
+                fail(str(error))
+            netlist = out / "occ_cut.v"
+
         plain = out / "netlist_plain.v"
         try:
             text = plain_netlist(netlist, plain)
@@ -82,17 +107,18 @@ def main():
             if not re.search(r"\b" + plain_name(instance) + r"\s*\(", text):
                 fail(f"{netlist} has no instance {instance}")
             probes[name] = f"dut.{plain_name(instance)}.X"
-        if args.sdf:
-            sdf = Path(args.sdf).resolve()
-            if not sdf.is_file():
-                fail(f"missing SDF {sdf}")
+        if args.cut:
+            probes = {name: f"dut.{port}" for name, instance in OCCS.items()
+                      for port, source in OUTPUTS.items() if source == instance}
+        if sdf:
             try:
                 plain_sdf(sdf, out / "delays_plain.sdf")
             except ValueError as error:
                 fail(str(error))
             defines.append(f'`define SDF_FILE "{out / "delays_plain.sdf"}"')
             flags += ["-gspecify", "-ginterconnect"]
-        label = f"netlist {netlist.name}" + (f" with {Path(args.sdf).name}" if args.sdf else " without delays")
+        label = f"netlist {Path(args.netlist).name}" + (" cut to the OCC cone" if args.cut else "")
+        label += f" with {Path(args.sdf).name}" if args.sdf else " without delays"
     else:
         sources = rtl_sources(Path(args.root).resolve(), args.occ)
         probes = {name: f"dut.{instance}.X" for name, instance in OCCS.items()}

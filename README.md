@@ -43,7 +43,7 @@ scripts, unless the row says otherwise.
 | Output samples per cycle (bench) | >= 2.0 | 2.000 | met |
 | AFE pin to output port (bench) | <= 18 cycles | 16 | met |
 | Shortest cancelled echo (bench) | <= 24 samples | 22 | met |
-| OCC: two full-width pulses per capture, none under 45% | pass | passes on RTL, gate level not run | open |
+| OCC: two full-width pulses per capture, none under 45% | pass | RTL passes; gate level fails, scan_en arrives 70 ns late | open |
 | DRC, LVS, antennas | 0 | 0, clean, 0 | met |
 | Slew, capacitance and fanout | 0 misses | `scan_en` unbuffered, clock ports fan out to 29 and 14 | open |
 
