@@ -87,6 +87,31 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
 	mv $(FLOW_BUILD)/final_tmp.gds $@
 
+# HAND-OFF VIEWS
+# Read from the final database and GDS and written to VIEWS_DIR alone, so that a finished run's folder can
+# serve without being touched. Each timing view comes from a session with its own corner only.
+VIEWS_DIR := build/views
+VIEW_CORNERS := slow fast typ
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxfe_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS_DIR)/rxfe_$(mode).sdc) \
+  $(VIEWS_DIR)/rxfe.gds
+	@ls $(VIEWS_DIR)
+
+$(VIEWS_DIR)/rxfe_%.lib: FORCE
+	@test -f $(FLOW_BUILD)/final.odb || { echo "$(FLOW_BUILD)/final.odb is missing"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/rxfe_%.sdc: $(VIEWS_DIR)/rxfe_slow.lib FORCE
+	VIEW_CORNER=slow VIEW_MODE=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(OPENROAD) flow/views_sdc.tcl \
+	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/rxfe.gds: FORCE
+	@test -f $(FLOW_BUILD)/final.gds || { echo "$(FLOW_BUILD)/final.gds is missing"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/final.gds $@
+
 # CLOCK TRUNK ESTIMATE
 trunk-estimate: $(FLOW_BUILD)/place.odb
 	$(OPENROAD) flow/trunk_estimate.tcl > $(FLOW_BUILD)/trunk_estimate.log 2>&1 || { tail -20 $(FLOW_BUILD)/trunk_estimate.log; exit 1; }

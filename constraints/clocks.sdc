@@ -27,6 +27,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {adc_clk clk_core clk_cfg scan_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# The block's timing views are written with the clock ports undriven, because write_timing_model counts the
+# driving cell into every arc from the clock.
+if {!([info exists ::timing_views] && $::timing_views)} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {adc_clk clk_core clk_cfg scan_clk}]
+}
 set_load 0.020 [all_outputs]

@@ -26,9 +26,10 @@ proc output_net {inst} {
 
 # One trunk buffer at (x, y), driven by a net; returns the net that it drives. The net must not share the
 # buffer's name, or a SPEF reader takes the net's inner nodes for the buffer's pins.
-proc add_buffer {name x y input_net} {
+proc add_buffer {name x y input_net {master ""}} {
   global block trunk_master trunk_cells trunk_nets
-  set inst [odb::dbInst_create $block $trunk_master $name]
+  if {$master eq ""} { set master $trunk_master }
+  set inst [odb::dbInst_create $block $master $name]
   move_cell $inst $x $y
   [$inst findITerm A] connect $input_net
   set net [odb::dbNet_create $block ${name}_out]
@@ -86,6 +87,33 @@ proc move_sinks {sinks taps} {
   }
 }
 
+# Sinks beyond the fanout limit move to new buffers, at most limit sinks each, taken in order of x and
+# placed at their centroid. A net left with more than limit buffers is split again.
+proc split_fanout {net limit name master} {
+  set sinks [sink_pins $net]
+  if {[llength $sinks] <= $limit} { return {} }
+  set points [lmap iterm $sinks { list $iterm [lindex [cell_centre [$iterm getInst]] 0] }]
+  set sinks [lmap point [lsort -real -index 1 $points] { lindex $point 0 }]
+  set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set buffers {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set inst [odb::dbInst_create [ord::get_db_block] $master ${name}_$group]
+    move_cell $inst {*}[centroid [lmap iterm $members { $iterm getInst }]]
+    [$inst findITerm A] connect $net
+    set group_net [odb::dbNet_create [ord::get_db_block] ${name}_${group}_out]
+    $group_net setSigType CLOCK
+    [$inst findITerm X] connect $group_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    lappend buffers $inst
+  }
+  return [concat $buffers [split_fanout $net $limit ${name}_up $master]]
+}
+
 proc sinks_of {net} {
   return [lmap iterm [sink_pins $net] { $iterm getInst }]
 }
@@ -123,6 +151,29 @@ foreach inst [$block getInsts] {
 set mouth_x $clock_pin_x
 set mouth_y [expr {$north_bottom - 25.0}]
 foreach inst [occ_cells u_occ_core] { move_cell $inst $mouth_x $mouth_y }
+
+# OCC CONTROL BRANCHES
+# The OCC's control flops and mode synchronizer run on the raw port clock ahead of the OCC. They move to a
+# small buffered branch of their own, so that the port drives only the functional gate and that branch.
+set control_master [[ord::get_db] findMaster sg13g2_buf_4]
+proc add_control_branch {port name x y} {
+  global block control_master trunk_cells trunk_nets
+  set port_net [[$block findBTerm $port] getNet]
+  set sinks {}
+  foreach iterm [sink_pins $port_net] {
+    if {![string match *.u_func_cg.u_cell [[$iterm getInst] getName]]} { lappend sinks $iterm }
+  }
+  set net [add_buffer $name $x $y $port_net $control_master]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach inst [split_fanout $net 8 ${name}_leaf $control_master] {
+    lappend trunk_cells $inst
+    lappend trunk_nets [output_net $inst]
+  }
+}
+add_control_branch clk_core clock_core_control $mouth_x [expr {$mouth_y - 10}]
 
 # UNIT CLOCK GATES
 # Each gate moves to the centroid of the registers that it clocks, so that its branch starts in their region
@@ -203,6 +254,7 @@ set adc_pin [[lindex [[$block findBTerm adc_clk] getBPins] 0] getBBox]
 set adc_x [expr {[um [$core xMin]] + 15}]
 set adc_y [um [expr {([$adc_pin yMin] + [$adc_pin yMax]) / 2}]]
 foreach inst [occ_cells u_occ_adc] { move_cell $inst $adc_x $adc_y }
+add_control_branch adc_clk clock_adc_control $adc_x [expr {$adc_y - 10}]
 set adc_root [[[$block findInst u_occ_adc.u_out_mux] findITerm X] getNet]
 set adc_sink_pins [sink_pins $adc_root]
 lassign [centroid [sinks_of $adc_root]] x y

@@ -30,8 +30,11 @@ set before [cell_state]
 
 # REPAIR
 # Old cells are locked, so only new and resized ones move in legalization.
-repair_design
+# Setup repair removes buffers that the first repair added, so the electrical repair runs again after it.
+# The mode pins' nets were buffered in placement.
+repair_design -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -max_passes 100
+repair_design -cap_margin 20
 repair_timing -hold -hold_margin 0.05
 set locked {}
 foreach inst [$block getInsts] {

@@ -3,9 +3,13 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build_dir $::env(FLOW_BUILD)
 
 # LIBRARIES
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+# A timing view is written with its own corner alone loaded, because with several the fast view gets the
+# slow corner's clock-to-output.
+set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
+}
 
 proc read_physical {} {
   global platform_dir
@@ -35,6 +39,14 @@ proc read_constraints {sdc} {
   if {$failed} { error "reading $sdc: $message" }
   set unmatched [regexp -all -line {not found|matches nothing|no .* match} $log]
   if {$unmatched} { error "$sdc: $unmatched constraint(s) match nothing" }
+}
+
+# Case analysis makes repair_design skip the nets of the mode pins, which reach every scan flop, so it is
+# lifted on them for the repair and the constraints are read again afterwards.
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design {*}$args
+  read_constraints $::env(FLOW_SDC)
 }
 
 proc save_stage {name} {

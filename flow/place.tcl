@@ -4,11 +4,12 @@ read_constraints $::env(FLOW_SDC)
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+repair_electrical -slew_margin 20 -cap_margin 20
 
 # SETUP REPAIR
 # Ideal clocks still, so this only buys margin for the tree and the routing estimate.
 repair_timing -setup -setup_margin 0.2 -max_passes 200
+repair_electrical -slew_margin 20 -cap_margin 20
 
 # LEGALIZATION
 detailed_placement
