@@ -104,6 +104,6 @@ Test
 
 The chip's tester drives ``test_mode``, ``scan_en``, ``scan_clk`` and the eight
 chains of each copy. The tester protocol (setup of ``test_mode`` before
-``scan_en``, the 80 ns capture window and the first shift edge one period after
-``scan_en`` rises) is in the specification. In func the chip ties
+``scan_en``, the 80 ns capture window and the first shift edge two ``scan_clk`` periods
+after ``scan_en`` rises) is in the specification. In func the chip ties
 ``test_mode`` and ``scan_en`` low.

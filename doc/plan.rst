@@ -431,8 +431,11 @@ Tester protocol:
 * ``test_mode`` is stable for at least four functional periods before
   ``scan_en`` rises.
 * ``scan_en`` stays low for at least 80 ns in capture.
-* The first shift edge comes at least one ``scan_clk`` period after ``scan_en``
-  rises, and ``scan_clk`` is low while ``scan_en`` changes.
+* The first shift edge comes at least two ``scan_clk`` periods (80 ns) after
+  ``scan_en`` rises, and ``scan_clk`` is low while ``scan_en`` changes. The OCC
+  needs up to four functional periods to open the scan path, and at the slow
+  corner the scan enable tree and the clock insertion add about 3 ns to that,
+  so one period of ``scan_clk`` is not enough.
 * Resets are held high in both test modes. In test mode the reset
   synchronizers pass the reset pins straight through.
 

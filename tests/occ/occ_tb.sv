@@ -5,6 +5,7 @@ module occ_tb;
 
   localparam realtime FUNC_PERIOD = 9.435;
   localparam realtime SCAN_PERIOD = 40.0;
+  localparam realtime SHIFT_SETUP = 2 * SCAN_PERIOD;   // scan_en rise to the first shift edge, tester protocol
   localparam realtime CORE_START = 20.0;
   localparam realtime ADC_START = 23.49;   // adc_clk lags clk_core by 0.37 of a period
   localparam realtime CFG_PERIOD = 50.0;
@@ -165,7 +166,7 @@ module occ_tb;
 
   // ONE SWEEP STEP
   // Every mode change happens phase ns after a clk_core edge (phase - 0.37 period against adc_clk). The first shift edge
-  // comes exactly one scan_clk period after scan_en rises in the first shift, and later by a swept amount in the others.
+  // comes exactly SHIFT_SETUP after scan_en rises in the first shift, and later by a swept amount in the others.
   task automatic sweep_step(input int step, input int steps);
     realtime phase;
     realtime late_edge_1;
@@ -185,7 +186,7 @@ module occ_tb;
     wait_until(moment);
     scan_en = 1'b1;
     open_window(SHIFT);
-    shift(moment + SCAN_PERIOD, last_fall);
+    shift(moment + SHIFT_SETUP, last_fall);
 
     // shift to capture
     moment = align(last_fall, phase);
@@ -198,7 +199,7 @@ module occ_tb;
     wait_until(moment);
     scan_en = 1'b1;
     open_window(SHIFT);
-    shift(moment + SCAN_PERIOD + late_edge_1, last_fall);
+    shift(moment + SHIFT_SETUP + late_edge_1, last_fall);
 
     // shift to func, both pins together
     moment = align(last_fall, phase);
@@ -216,7 +217,7 @@ module occ_tb;
     wait_until(moment);
     scan_en = 1'b1;
     open_window(SHIFT);
-    shift(moment + SCAN_PERIOD + late_edge_2, last_fall);
+    shift(moment + SHIFT_SETUP + late_edge_2, last_fall);
     moment = align(last_fall, phase);
     wait_until(moment);
     scan_en = 1'b0;
