@@ -121,19 +121,25 @@ Own scripts
    * - ``scripts/occ_sim.py``
      - both OCCs through every mode change, phase swept in 95 steps over a
        period: exactly two functional pulses per capture, no phase under 45%
-     - passes on RTL. At gate level on route-1, cut to the 103 cells that feed
-       the OCC outputs, with back-annotated delays, it fails at both corners,
-       because the unbuffered ``scan_en`` net reaches the adc OCC 70 ns late
+     - passes on RTL. At gate level, cut to the cells that feed the OCC
+       outputs, with back-annotated delays, 377 phase steps of 25 ps: fails on
+       route-1 (the unbuffered ``scan_en`` reached the adc OCC 70 ns late),
+       passes at slow and fast on route-2
    * - ``scripts/xprop_sim.py``
      - four-state start, no control output unknown after reset
      - passes on RTL and on the placed netlist without delays
    * - ``scripts/check_tm2.py``
      - no shape on TopMetal2, and the kit's TM2.bR rule
-     - runs on the final GDS
+     - passes on route-1 and route-2 (no TopMetal2 shape)
    * - ``scripts/check_clock_tree.tcl``
      - insertion at most 2.7 ns and skew at most 0.6 ns per fast domain and
        mode, OCC included
-     - runs on the final database
+     - route-1 fails on core skew (0.655 ns), route-2 passes (2.676 ns,
+       0.506 ns at most)
+   * - ``scripts/scan_sim.py``
+     - a marker and a random pattern through all eight chains, lengths
+       against the stitch report, ``scan_out`` zero outside shift
+     - passes on the final netlists of route-1 and route-2
    * - ``scripts/check_floorplan.py``
      - utilization at start, rows, orientation, channels, pin sides,
        keep-outs, layers

@@ -63,3 +63,14 @@ corner. A dash means the stage was not reached.
      - 37,877
      - 656,750
      - `route 1 <route_1.rst>`_
+   * - route-2
+     - 5dc1393
+     - GDS, whole sign-off
+     - -0.030 (func, one endpoint)
+     - -0.030
+     - -0.015 (func), -0.654 (shift)
+     - 0
+     - see record
+     - 37,877
+     - see record
+     - `route 2 <route_2.rst>`_

@@ -12,40 +12,41 @@ cycle to the FFT block. It is one hardened block, `rxfe`, on IHP SG13G2 at
 
 ![rxfe layout](doc/layout.png)
 
-*Routed layout, run route-1 (flow scripts of commit 72aa2be on the netlist
+*Routed layout, run route-2 (flow scripts of commit 5dc1393 on the netlist
 synthesized from the RTL of commit 78f9a41). History memories of clusters 0
 and 1 and of the search stand along the north edge, cluster 2's and the
 extension head memory along the south edge, the rank memory lies in the band.*
 
-**Status: not signed off.** The whole `signoff` run on route-1 ended in SIGNOFF
-FAIL. DRC, LVS, IR drop, equivalence, bench, coverage and mutants pass, and
-func and capture meet setup and hold at every corner. The configuration and
-constraint faults that the run found are fixed. What is still open stands in
-`signoff/pending` with its figure and is summarized below; the run record is
-`runs/route_1.rst`.
+**Status: not signed off.** The whole `signoff` run on route-2 does not pass.
+DRC, LVS, IR drop, equivalence, crossings, bench, coverage and mutants pass.
+Func and capture miss setup by 0.030 ns on one endpoint and hold by 0.015 ns on
+two, and shift misses hold by up to 0.654 ns. Every open item stands in
+`signoff/pending` with its figure; the run records are `runs/route_1.rst` and
+`runs/route_2.rst`.
 
 ## Targets
 
-Measured on route-1 by `signoff run signoff/rxfe.toml` and the project's own
-scripts, unless the row says otherwise.
+Measured on route-2 by `signoff run signoff/rxfe.toml -D flow=build/flow2` and
+the project's own scripts, unless the row says otherwise.
 
 | Target | Limit | Measured | |
 | --- | --- | --- | --- |
-| Setup, func and capture, slow with OCV | >= 0 | +0.041 ns | met |
-| Hold, func and capture, all corners | >= 0 | +0.016 ns (fast) | met |
-| Setup and hold, shift | >= 0 | hold -0.506 ns (slow), output hold -0.382 ns | open |
-| Core clock insertion, every mode, OCC included | <= 2.7 ns | 2.457 ns (shift, slow) | met |
-| Core clock skew | <= 0.6 ns | 0.655 ns | open |
-| ADC clock insertion and skew | 2.7 / 0.6 ns | 2.111 / 0.087 ns (shift, slow) | met |
-| Static IR drop per rail | <= 3% | 0.13% (1.59 mV) | met |
+| Setup, func and capture, slow with 5% OCV | >= 0 | -0.030 ns, one endpoint | open |
+| Hold, func and capture, every corner | >= 0 | -0.015 ns (fast), two endpoints | open |
+| Setup, shift | >= 0 | +3.123 ns | met |
+| Hold, shift | >= 0 | -0.654 ns (slow), output hold -0.503 ns | open |
+| Core clock insertion, every mode, OCC included | <= 2.7 ns | 2.676 ns (shift, slow) | met |
+| Core clock skew | <= 0.6 ns | 0.506 ns | met |
+| ADC clock insertion and skew | 2.7 / 0.6 ns | 2.145 / 0.076 ns (shift, slow) | met |
+| Static IR drop per rail | <= 3% | passes (route-1: 0.13%, 1.59 mV) | met |
 | Outline near 3:2, 56% at start | 56% | 2248.32 x 1508.22 um die, 56.11% | met |
 | Layers Metal1 to TopMetal1, nothing on TopMetal2 | 0 shapes | 0 TopMetal2 shapes | met |
 | Output samples per cycle (bench) | >= 2.0 | 2.000 | met |
 | AFE pin to output port (bench) | <= 18 cycles | 16 | met |
 | Shortest cancelled echo (bench) | <= 24 samples | 22 | met |
-| OCC: two full-width pulses per capture, none under 45% | pass | RTL passes; gate level fails, scan_en arrives 70 ns late | open |
-| DRC, LVS, antennas | 0 | 0, clean, 0 | met |
-| Slew, capacitance and fanout | 0 misses | `scan_en` unbuffered, clock ports fan out to 29 and 14 | open |
+| OCC: two full-width pulses per capture, none under 45% | pass | passes at gate level, slow and fast | met |
+| Slew, capacitance and fanout | 0 misses | one SRAM output at 66.5 fF, 123 ports unbuffered | open |
+| DRC, LVS, antennas | 0 | route-1: 0, clean, 0 | met |
 
 ## Building
 
