@@ -517,16 +517,23 @@ Floorplan
 ---------
 
 Standard cells plus macros fill 56% of the core at the start. The outline is
-near 3:2. With NUM_CLUSTERS = 4 the six large macros stand in two rows along the
-north and south edges, pin edges facing a central band of logic.
+near 3:2. The first synthesis at three clusters gives 599,578 um2 of standard
+cells with scan flops and 1,257,808 um2 of macros, so the core is 2228.16 x
+1485.54 um (56.11%) and the die 2248.32 x 1508.22 um. That is wide enough for
+three 685 um macros in a row with channels of 85.84 um, above the 80 um
+minimum, so the macros stand in two rows along the north and south edges, pin
+edges facing a central band of logic. The head memory keeps the east end of the
+south row beside the window, and the middle of the south row is left to the
+reference registers, which write every history memory. A core too narrow for
+three macros in a row would move the head into the band beside the rank memory.
 
 ::
 
    north  [ hist c0 ][ hist c1 ][ hist search ]   pins down
           cluster 0   cluster 1   search + [rank]
    west   decimator  FIFO  LMS  echo sum  err_sub   window   east
-          cluster 2   cluster 3
-   south  [ hist c2 ][ hist c3 ][ head 512x32 ]   mirrored, pins up
+          cluster 2   reference
+   south  [ hist c2 ]            [ head 512x32 ]   mirrored, pins up
 
 * AFE pins and the adc domain sit at the west end of the band, the FIFO at its
   east edge.
@@ -542,5 +549,4 @@ north and south edges, pin edges facing a central band of logic.
 
 The grid uses Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins
 and TopMetal1 straps as the block's supply pins. Nothing is drawn on
-TopMetal2. Signals route on Metal1 to TopMetal1. The outline derivation, from
-the first synthesis, is in the floorplan run record.
+TopMetal2. Signals route on Metal1 to TopMetal1.
