@@ -82,9 +82,10 @@ First review
      - At three clusters a row of three 685 um macros does not fit the outline,
        and at five clusters a row needs four.
      - medium
-     - At most three large macros per row with 80 um channels. At three or
-       five clusters the head memory moves into the band and the outline is
-       derived again.
+     - At most three large macros per row with 80 um channels, and the
+       outline derived again for the chosen count. At three clusters the core
+       holds three per row with 85.84 um channels, so the head memory keeps
+       the east end of the south row. A narrower core moves it into the band.
      - first floorplan run record, floorplan check in CI
    * - R9
      - A stock clock tree from a north channel to the far read registers comes
