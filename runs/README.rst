@@ -70,7 +70,7 @@ corner. A dash means the stage was not reached.
      - -0.030
      - -0.015 (func), -0.654 (shift)
      - 0
-     - see record
+     - 0
      - 37,877
-     - see record
+     - 664,910
      - `route 2 <route_2.rst>`_

@@ -68,6 +68,29 @@ the clock insertion add about 3 ns, so the tester protocol now puts the first
 shift edge two periods after ``scan_en``. Then both OCCs pass at both corners
 over 377 phase steps of 25 ps.
 
+Sign-off
+--------
+
+``signoff run signoff/rxfe.toml -D flow=build/flow2`` took 40 minutes and
+ended in SIGNOFF FAIL: 25 checks passed, among them DRC (0 markers), LVS,
+routing, antennas, grid, IR drop (0.13%, 1.59 mV), power (80.5 mW), crossings,
+equivalence, the RTL comparison, bench, coverage and mutants. Slack failed on
+the new func and capture endpoints below, clocks on a pending row that no
+longer fails (now removed), and gatesim, electrical and record stayed open.
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/slow_1p08V_125C: -0.030115 ns, u_lms_tracker.mu[0] to
+                 gen_cluster[1].u_cluster.coef2[1]; 1 of 7825 endpoints miss
+   FAIL  slack   hold/func/fast_1p32V_m40C: -0.015392 ns, gen_cluster[0].u_cluster.rd_addr[8]
+                 to gen_cluster[0].u_cluster.u_hist.u_ram/B_ADDR[8]; 2 of 7750 endpoints miss
+   PASS  drc     3 of 3 items passed, 2161 s
+   SIGNOFF FAIL rxfe (not signed off): 25 passed; failed: slack, clocks;
+                open: gatesim, electrical, record
+
+The scan shift simulation, the four-state reset run on the final netlist, the
+TopMetal2 check and the clock-tree script pass on this database.
+
 What stays open
 ---------------
 

@@ -17,7 +17,8 @@ synthesized from the RTL of commit 78f9a41). History memories of clusters 0
 and 1 and of the search stand along the north edge, cluster 2's and the
 extension head memory along the south edge, the rank memory lies in the band.*
 
-**Status: not signed off.** The whole `signoff` run on route-2 does not pass.
+**Status: not signed off.** The whole `signoff` run on route-2 ended in SIGNOFF
+FAIL; with the pending list as it now stands, every remaining miss is listed.
 DRC, LVS, IR drop, equivalence, crossings, bench, coverage and mutants pass.
 Func and capture miss setup by 0.030 ns on one endpoint and hold by 0.015 ns on
 two, and shift misses hold by up to 0.654 ns. Every open item stands in
@@ -38,7 +39,7 @@ the project's own scripts, unless the row says otherwise.
 | Core clock insertion, every mode, OCC included | <= 2.7 ns | 2.676 ns (shift, slow) | met |
 | Core clock skew | <= 0.6 ns | 0.506 ns | met |
 | ADC clock insertion and skew | 2.7 / 0.6 ns | 2.145 / 0.076 ns (shift, slow) | met |
-| Static IR drop per rail | <= 3% | passes (route-1: 0.13%, 1.59 mV) | met |
+| Static IR drop per rail | <= 3% | 0.13% (1.59 mV) | met |
 | Outline near 3:2, 56% at start | 56% | 2248.32 x 1508.22 um die, 56.11% | met |
 | Layers Metal1 to TopMetal1, nothing on TopMetal2 | 0 shapes | 0 TopMetal2 shapes | met |
 | Output samples per cycle (bench) | >= 2.0 | 2.000 | met |
@@ -46,7 +47,7 @@ the project's own scripts, unless the row says otherwise.
 | Shortest cancelled echo (bench) | <= 24 samples | 22 | met |
 | OCC: two full-width pulses per capture, none under 45% | pass | passes at gate level, slow and fast | met |
 | Slew, capacitance and fanout | 0 misses | one SRAM output at 66.5 fF, 123 ports unbuffered | open |
-| DRC, LVS, antennas | 0 | route-1: 0, clean, 0 | met |
+| DRC, LVS, antennas | 0 | 0, clean, 0 | met |
 
 ## Building
 
