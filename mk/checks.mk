@@ -20,7 +20,7 @@ PLACED_ODB ?= build/flow/place.odb
 
 # NETLIST AND DELAYS
 # Without a SPEF the wires are estimated from placement, so sign-off passes the extracted ones.
-$(CHECKS_DIR)/final_%.sdf: $(FINAL_ODB)
+$(CHECKS_DIR)/final_%.sdf: $(FINAL_ODB) $(FINAL_SPEF_SLOW) $(FINAL_SPEF_FAST)
 	@mkdir -p $(@D)
 	ODB=$< SDC=constraints/func.sdc CORNER=$* OUT_NETLIST=$(CHECKS_DIR)/final_$*.v OUT_SDF=$@ \
 	  SPEF=$(FINAL_SPEF_$(if $(filter slow,$*),SLOW,FAST)) \
@@ -32,27 +32,43 @@ $(CHECKS_DIR)/final.v: $(CHECKS_DIR)/final_slow.sdf
 	cp $(CHECKS_DIR)/final_slow.v $@
 
 # OCC PULSES
+# The listing holds a line per capture, so only the tables and the verdict are shown here.
+define occ_run
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECKS_PYTHON) scripts/occ_sim.py $(1) --out $(CHECKS_DIR)/$(2) > $(CHECKS_DIR)/$(2).txt 2>&1; status=$$?; \
+	  grep -Ev '^ +[0-9]+ +[0-9]+ |^capture  ' $(CHECKS_DIR)/$(2).txt | cat -s; echo "every capture: $(CHECKS_DIR)/$(2).txt"; exit $$status
+endef
+
 check-occ: check-occ-rtl check-occ-gate
 
 check-occ-rtl:
-	$(CHECKS_PYTHON) scripts/occ_sim.py --steps $(OCC_STEPS) --out $(CHECKS_DIR)/occ_rtl
+	$(call occ_run,--steps $(OCC_STEPS),occ_rtl)
 
 # Only the fan-in cone of the two OCC outputs is simulated, with the block's own delays for its cells and wires.
-# It runs in seconds, so the phase is swept in 25 ps steps.
+# It runs in seconds, so the phase is swept in 25 ps steps. Delays from estimated wires are refused.
 check-occ-gate: $(CHECKS_DIR)/final_slow.sdf $(CHECKS_DIR)/final_fast.sdf
-	@failed=0; for corner in slow fast; do \
-	  $(CHECKS_PYTHON) scripts/occ_sim.py --netlist $(CHECKS_DIR)/final_$$corner.v --cut \
-	    --sdf $(CHECKS_DIR)/final_$$corner.sdf --steps $(OCC_GATE_STEPS) --timeout 900 \
-	    --out $(CHECKS_DIR)/occ_cut/$$corner || failed=1; \
-	done; exit $$failed
+	@grep -q "wires from SPEF" $(CHECKS_DIR)/write_sdf_slow.log || { echo "ERROR final_slow.sdf has no extracted wires"; exit 1; }
+	@grep -q "wires from SPEF" $(CHECKS_DIR)/write_sdf_fast.log || { echo "ERROR final_fast.sdf has no extracted wires"; exit 1; }
+	$(call occ_run,--netlist $(CHECKS_DIR)/final_slow.v --cut --sdf $(CHECKS_DIR)/final_slow.sdf --steps $(OCC_GATE_STEPS) --timeout 900,occ_gate_slow)
+	$(call occ_run,--netlist $(CHECKS_DIR)/final_fast.v --cut --sdf $(CHECKS_DIR)/final_fast.sdf --steps $(OCC_GATE_STEPS) --timeout 900,occ_gate_fast)
 
-# The OCC whose select follows scan_en must fail with narrow pulses.
+# Every faulty input must fail with its own miss: a select that follows scan_en, a capture without its launch pulse,
+# a sequencer that leaves functional mode on test_mode alone, a shift that ignores test_mode falling, and 1.1 ns of
+# duty-cycle distortion in the core OCC multiplexer.
+define occ_bad_run
+	! $(CHECKS_PYTHON) scripts/occ_sim.py $(1) --out $(CHECKS_DIR)/$(2) > $(CHECKS_DIR)/$(2).txt 2>&1
+	grep -q "$(3)" $(CHECKS_DIR)/$(2).txt
+	@grep -m 1 "$(3)" $(CHECKS_DIR)/$(2).txt
+	@tail -1 $(CHECKS_DIR)/$(2).txt
+endef
+
 check-occ-bad:
 	@mkdir -p $(CHECKS_DIR)
-	! $(CHECKS_PYTHON) scripts/occ_sim.py --occ tests/cases/occ_sim/occ_bad.sv --out $(CHECKS_DIR)/occ_bad \
-	  > $(CHECKS_DIR)/occ_bad.txt 2>&1
-	grep -q "follows neither clock" $(CHECKS_DIR)/occ_bad.txt
-	@tail -7 $(CHECKS_DIR)/occ_bad.txt
+	$(call occ_bad_run,--occ tests/cases/occ_sim/occ_bad.sv,occ_bad,follows neither clock)
+	$(call occ_bad_run,--occ tests/cases/occ_sim/occ_bad_capture.sv,occ_bad_capture,1 functional and 0 scan pulses in capture)
+	$(call occ_bad_run,--occ tests/cases/occ_sim/occ_bad_test_rise.sv,occ_bad_test_rise,test_mode rise.*functional are expected)
+	$(call occ_bad_run,--occ tests/cases/occ_sim/occ_bad_test_fall.sv,occ_bad_test_fall,test_mode fall in shift.*functional are expected)
+	$(call occ_bad_run,--sdf tests/cases/occ_sim/out_mux_duty.sdf,occ_bad_duty,core OCC.*func low phase of 3.6)
 
 # FOUR-STATE RESET
 check-xprop: check-xprop-rtl check-xprop-gate

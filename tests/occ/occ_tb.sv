@@ -1,4 +1,4 @@
-// Sweeps every OCC mode change against both clocks and checks the pulses at both OCC outputs.
+// Sweeps every OCC mode change against both clocks and records the pulses at both OCC outputs per window.
 `timescale 1ns/100fs
 
 module occ_tb;
@@ -12,11 +12,14 @@ module occ_tb;
   localparam realtime CAPTURE_MIN = 80.0;
   localparam int      SHIFT_PULSES = 3;
   localparam int      FUNC_WINDOW_CYCLES = 20;
-  localparam int      MAX_WINDOWS = 1024;   // seven per sweep step
+  localparam int      TEST_WINDOW_CYCLES = 12;
+  localparam int      SCAN_EN_LINGER_CYCLES = 10;
+  localparam int      MAX_WINDOWS = 8192;   // twelve per sweep step
 
   localparam int FUNC = 0;
-  localparam int SHIFT = 1;
-  localparam int CAPTURE = 2;
+  localparam int TEST = 1;
+  localparam int SHIFT = 2;
+  localparam int CAPTURE = 3;
 
   // PORTS
   logic        adc_clk = 1'b0;
@@ -112,17 +115,22 @@ module occ_tb;
   // WINDOWS
   int      window_count = 0;
   int      window_kind [MAX_WINDOWS];
+  string   window_change [MAX_WINDOWS];
+  int      window_step [MAX_WINDOWS];
   int      window_scan [MAX_WINDOWS];
   realtime window_start [MAX_WINDOWS];
   realtime window_end [MAX_WINDOWS];
   int      scan_issued = 0;
+  int      current_step = -1;
 
-  task automatic open_window(input int kind);
+  task automatic open_window(input int kind, input string change);
     if (window_count > 0)
       window_end[window_count - 1] = $realtime;
     if (window_count == MAX_WINDOWS)
       $fatal(1, "more than %0d windows", MAX_WINDOWS);
     window_kind[window_count] = kind;
+    window_change[window_count] = change;
+    window_step[window_count] = current_step;
     window_scan[window_count] = 0;
     window_start[window_count] = $realtime;
     scan_issued = 0;
@@ -169,112 +177,105 @@ module occ_tb;
   // comes exactly SHIFT_SETUP after scan_en rises in the first shift, and later by a swept amount in the others.
   task automatic sweep_step(input int step, input int steps);
     realtime phase;
-    realtime late_edge_1;
-    realtime late_edge_2;
+    realtime late_edge [3];
     realtime moment;
     realtime last_fall;
 
+    current_step = step;
     phase = step * FUNC_PERIOD / steps;
-    late_edge_1 = ((step * 37) % steps) * FUNC_PERIOD / steps;
-    late_edge_2 = ((step * 61) % steps) * FUNC_PERIOD / steps;
+    late_edge[0] = ((step * 37) % steps) * FUNC_PERIOD / steps;
+    late_edge[1] = ((step * 61) % steps) * FUNC_PERIOD / steps;
+    late_edge[2] = ((step * 83) % steps) * FUNC_PERIOD / steps;
 
-    // func to shift
+    // test_mode rise
     moment = align($realtime + FUNC_PERIOD, phase);
     wait_until(moment);
     test_mode = 1'b1;
+    open_window(TEST, "test_mode_rise");
+
+    // func to shift, with the test_mode lead and the first shift edge at the protocol minimum
     moment = align(moment + 4 * FUNC_PERIOD, phase);
     wait_until(moment);
     scan_en = 1'b1;
-    open_window(SHIFT);
+    open_window(SHIFT, "func_to_shift");
     shift(moment + SHIFT_SETUP, last_fall);
 
     // shift to capture
     moment = align(last_fall, phase);
     wait_until(moment);
     scan_en = 1'b0;
-    open_window(CAPTURE);
+    open_window(CAPTURE, "shift_to_capture");
 
     // capture to shift
     moment = align(moment + CAPTURE_MIN, phase);
     wait_until(moment);
     scan_en = 1'b1;
-    open_window(SHIFT);
-    shift(moment + SHIFT_SETUP + late_edge_1, last_fall);
+    open_window(SHIFT, "capture_to_shift");
+    shift(moment + SHIFT_SETUP + late_edge[0], last_fall);
 
     // shift to func, both pins together
     moment = align(last_fall, phase);
     wait_until(moment);
     scan_en = 1'b0;
     test_mode = 1'b0;
-    open_window(FUNC);
+    open_window(FUNC, "shift_to_func");
     #(FUNC_WINDOW_CYCLES * FUNC_PERIOD);
 
-    // func to shift, then shift to func through a last capture
+    // test_mode rise, func to shift, capture, test_mode fall
     moment = align($realtime, phase);
     wait_until(moment);
     test_mode = 1'b1;
+    open_window(TEST, "test_mode_rise");
     moment = align(moment + 4 * FUNC_PERIOD, phase);
     wait_until(moment);
     scan_en = 1'b1;
-    open_window(SHIFT);
-    shift(moment + SHIFT_SETUP + late_edge_2, last_fall);
+    open_window(SHIFT, "func_to_shift");
+    shift(moment + SHIFT_SETUP + late_edge[1], last_fall);
     moment = align(last_fall, phase);
     wait_until(moment);
     scan_en = 1'b0;
-    open_window(CAPTURE);
+    open_window(CAPTURE, "shift_to_capture");
     moment = align(moment + CAPTURE_MIN, phase);
     wait_until(moment);
     test_mode = 1'b0;
-    open_window(FUNC);
+    open_window(FUNC, "test_mode_fall_capture");
+    #(FUNC_WINDOW_CYCLES * FUNC_PERIOD);
+
+    // test_mode rise held long enough to count the pulses through it, func to shift, test_mode fall in shift
+    // scan_en stays high for a while after test_mode falls, which the OCC must ignore outside test mode.
+    moment = align($realtime, phase);
+    wait_until(moment);
+    test_mode = 1'b1;
+    open_window(TEST, "test_mode_rise");
+    moment = align(moment + TEST_WINDOW_CYCLES * FUNC_PERIOD, phase);
+    wait_until(moment);
+    scan_en = 1'b1;
+    open_window(SHIFT, "func_to_shift");
+    shift(moment + SHIFT_SETUP + late_edge[2], last_fall);
+    moment = align(last_fall, phase);
+    wait_until(moment);
+    test_mode = 1'b0;
+    open_window(FUNC, "test_mode_fall_shift");
+    moment = align(moment + SCAN_EN_LINGER_CYCLES * FUNC_PERIOD, phase);
+    wait_until(moment);
+    scan_en = 1'b0;
     #(FUNC_WINDOW_CYCLES * FUNC_PERIOD);
   endtask
 
-  // WINDOW CHECKS
-  string monitors [2] = '{"core", "adc"};
-  int    errors = 0;
-  int    captures = 0;
-  int    shifts = 0;
-  int    returns = 0;
-
+  // RESULTS
   function automatic string kind_name(input int kind);
-    return kind == CAPTURE ? "capture" : kind == SHIFT ? "shift" : "func";
+    return kind == CAPTURE ? "capture" : kind == SHIFT ? "shift" : kind == TEST ? "test" : "func";
   endfunction
 
-  task automatic check_windows(input int last_window);
-    int func_pulses;
-    int scan_pulses;
-    int func_edges;
-    int bad;
+  task automatic report_windows(input int last_window);
+    string window_text;
 
     for (int number = 0; number <= last_window; number++) begin
-      foreach (monitors[index]) begin
-        bad = 0;
-        func_pulses = index == 0 ? core_monitor.func_pulses[number] : adc_monitor.func_pulses[number];
-        scan_pulses = index == 0 ? core_monitor.scan_pulses[number] : adc_monitor.scan_pulses[number];
-        case (window_kind[number])
-          CAPTURE: begin
-            bad = func_pulses != 2 || scan_pulses != 0;
-            captures += index == 0;
-          end
-          SHIFT: begin
-            bad = scan_pulses != window_scan[number] || func_pulses > 3;
-            bad |= index == 0 ? core_monitor.scan_before_func[number] : adc_monitor.scan_before_func[number];
-            shifts += index == 0;
-          end
-          FUNC: begin
-            func_edges = $floor((window_end[number] - window_start[number]) / FUNC_PERIOD);
-            bad = scan_pulses != 0 || func_pulses < func_edges - 8 || func_pulses > func_edges + 1;
-            returns += index == 0;
-          end
-        endcase
-        if (bad) begin
-          errors++;
-          if (errors <= 40)
-            $display("ERROR %s OCC window %0d (%s, %0.3f to %0.3f ns): %0d functional and %0d scan pulses",
-                     monitors[index], number, kind_name(window_kind[number]), window_start[number],
-                     window_end[number], func_pulses, scan_pulses);
-        end
-      end
+      window_text = $sformatf("OCC_WINDOW number=%0d step=%0d change=%s kind=%s start=%0.4f end=%0.4f issued=%0d",
+                              number, window_step[number], window_change[number], kind_name(window_kind[number]),
+                              window_start[number], window_end[number], window_scan[number]);
+      $display("%s %s", window_text, core_monitor.record(number));
+      $display("%s %s", window_text, adc_monitor.record(number));
     end
   endtask
 
@@ -290,6 +291,8 @@ module occ_tb;
       first_step = 0;
     if (!$value$plusargs("last=%d", last_step))
       last_step = steps - 1;
+    $display("OCC_SETUP func_period=%0.3f scan_period=%0.3f steps=%0d first=%0d last=%0d",
+             FUNC_PERIOD, SCAN_PERIOD, steps, first_step, last_step);
 
     // resets
     #(400.0);
@@ -299,35 +302,28 @@ module occ_tb;
     #(10 * FUNC_PERIOD);
     core_monitor.arm(0);
     adc_monitor.arm(0);
-    open_window(FUNC);
+    open_window(FUNC, "start");
 
     for (int step = first_step; step <= last_step; step++) begin
       sweep_step(step, steps);
-      $display("step %0d done at %0.1f ns", step, $realtime);
+      $display("OCC_STEP %0d done at %0.1f ns", step, $realtime);
       $fflush();
     end
 
-    open_window(FUNC);
-    window_end[window_count - 1] = $realtime;
+    // The last window stays open until the end and is not reported.
+    current_step = -1;
+    open_window(FUNC, "end");
     #(4 * FUNC_PERIOD);
-    check_windows(window_count - 2);
-
-    errors += core_monitor.errors + adc_monitor.errors;
-    $display("OCC_RESULT core steps=%0d..%0d captures=%0d shifts=%0d returns=%0d func_pulses=%0d scan_pulses=%0d min_func_high=%0.3f min_scan_high=%0.3f min_low=%0.3f errors=%0d",
-             first_step, last_step, captures, shifts, returns, core_monitor.total_func, core_monitor.total_scan,
-             core_monitor.min_func_high, core_monitor.min_scan_high, core_monitor.min_low, core_monitor.errors);
-    $display("OCC_RESULT adc steps=%0d..%0d captures=%0d shifts=%0d returns=%0d func_pulses=%0d scan_pulses=%0d min_func_high=%0.3f min_scan_high=%0.3f min_low=%0.3f errors=%0d",
-             first_step, last_step, captures, shifts, returns, adc_monitor.total_func, adc_monitor.total_scan,
-             adc_monitor.min_func_high, adc_monitor.min_scan_high, adc_monitor.min_low, adc_monitor.errors);
-    $display("OCC_DONE errors=%0d", errors);
+    report_windows(window_count - 2);
+    $display("OCC_DONE errors=%0d", core_monitor.errors + adc_monitor.errors);
     $finish;
   end
 
   // WATCHDOG
-  // A sweep step takes about 1.6 us.
+  // A sweep step takes about 2 us.
   initial begin
     #1;
-    #(5000.0 * (last_step - first_step + 3));
+    #(8000.0 * (last_step - first_step + 3));
     $display("ERROR watchdog expired");
     $display("OCC_DONE errors=1");
     $finish;
