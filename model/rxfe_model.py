@@ -37,7 +37,7 @@ CLUSTER_NEW = 11
 SEARCH_FIRST_ERROR = 16
 OUTPUT_LATENCY = 3      # body pair b on the pins during A + E/2 + b + 3
 COEF_READ_LAG = 3       # echo of error C uses the coefficients of cycle C - 3
-LMS_WRITE_LAG = 2       # update from error C written at the end of C + 2
+LMS_WRITE_LAG = 3       # update from error C written at the end of C + 3
 
 
 def rnd(value, shift):
@@ -233,10 +233,11 @@ class Core:
 
     `writes` land before the first ref_sym. Each of `timed_writes` (low, high, addr, data) lands at
     some cycle in low..high, so only pending registers may be written there and no ref_sym may fall
-    inside the window.
+    inside the window. Each of `coef_writes` (edge, addr, data) writes a coefficient register at the
+    end of core cycle `edge`.
     """
 
-    def __init__(self, clusters, writes, ref_samples, ref_sym_cycles, timed_writes=()):
+    def __init__(self, clusters, writes, ref_samples, ref_sym_cycles, timed_writes=(), coef_writes=()):
         self.clusters = clusters
         self.registers = Registers(clusters)
         for addr, data in writes:
@@ -261,6 +262,14 @@ class Core:
             self.snapshots.append(self.registers.settings())
         for write in timed:
             self.registers.write(*write[2:])
+
+        # coefficient writes by register edge
+        self.coef_writes = {}
+        for edge, addr, data in coef_writes:
+            c, k = divmod(addr - ADDR_CLUSTER_BASE, 4)
+            assert edge >= 0 and self.registers.mapped_cluster(addr) and k > 0, (edge, hex(addr))
+            value = data & 0xFFFF
+            self.coef_writes.setdefault(edge, []).append((3 * c + k - 1, value - 0x10000 if value & 0x8000 else value))
 
     def r(self, sample):
         index = sample + self.ref_pad
@@ -295,6 +304,16 @@ class Core:
                 settings = self.snapshots[index]
         return settings["lms_en"], settings["lms_mu"]
 
+    def coefficient_edge(self, coef, scheduled, edge):
+        """Coefficient registers after the clock edge at the end of cycle `edge`."""
+        if edge in scheduled:
+            index, delta = scheduled.pop(edge)
+            coef[index] = sat16(coef[index] + delta)
+
+        # a register write at the same edge wins, and the LMS result is dropped
+        for index, value in self.coef_writes.get(edge, ()):
+            coef[index] = value
+
     def run(self, rx, valid):
         cycles = len(rx)
         coef_count = 3 * self.clusters
@@ -313,9 +332,7 @@ class Core:
         search = Search(self)
         for cycle in range(cycles):
             # coefficient register during this cycle
-            if cycle - 1 in scheduled:
-                index, delta = scheduled.pop(cycle - 1)
-                coef[index] = sat16(coef[index] + delta)
+            self.coefficient_edge(coef, scheduled, cycle - 1)
             coef_during.append(list(coef))
             used = coef_during[max(0, cycle - COEF_READ_LAG)]
 
@@ -349,9 +366,8 @@ class Core:
             if valid[cycle]:
                 search.error(cycle, e0, e1)
 
-        for when in sorted(scheduled):
-            index, delta = scheduled[when]
-            coef[index] = sat16(coef[index] + delta)
+        for edge in sorted(set(scheduled) | {edge for edge in self.coef_writes if edge >= cycles - 1}):
+            self.coefficient_edge(coef, scheduled, edge)
         return CoreResult(self, errors, valid, coef, search, coef_during)
 
 

@@ -201,14 +201,49 @@ def test_coefficients_frozen_for_last_symbol():
 
 
 def test_coefficient_timing():
-    # the update from error C is written at the end of C + 2, so the error of C + 6 is the first to use it
+    # the update from error C is written at the end of C + 3, so the error of C + 7 is the first to use it
     case = gen_cases.case_lms()
     result = gen_cases.run_case(case, gen_cases.NOMINAL_OFFSET)
     trace = result.coef_trace
     first_update = next(c for c in range(case.ref_sym[0] + model.CLUSTER_NEW, len(trace)) if c % (3 * gen_cases.CLUSTERS) < 6)
     first_change = next(c for c in range(1, len(trace)) if trace[c] != trace[c - 1])
     assert first_change == first_update + model.LMS_WRITE_LAG + 1
-    assert first_change + model.COEF_READ_LAG == first_update + 6
+    assert first_change + model.COEF_READ_LAG == first_update + 7
+
+
+def first_lms_write(trace):
+    """Edge and coefficient index of the first LMS write in a run without register writes."""
+    edge = next(c for c in range(1, len(trace)) if trace[c] != trace[c - 1]) - 1
+    index = next(i for i in range(len(trace[edge])) if trace[edge + 1][i] != trace[edge][i])
+    return edge, index
+
+
+def trace_with_write(case, edge, index, value):
+    c, k = divmod(index, 3)
+    write = (edge, model.ADDR_CLUSTER_BASE + 4 * c + 1 + k, value)
+    offset = gen_cases.NOMINAL_OFFSET
+    core = model.Core(gen_cases.CLUSTERS, case.writes_for(offset), case.ref, case.ref_sym, case.timed_writes, [write])
+    rx, valid = model.received_pairs(case.afe, offset, case.core_cycles)
+    return core.run(rx, valid).coef_trace
+
+
+def check_write_wins(case, edge_shift):
+    trace = gen_cases.run_case(case, gen_cases.NOMINAL_OFFSET).coef_trace
+    edge, index = first_lms_write(trace)
+    written = trace_with_write(case, edge + edge_shift, index, 1000)
+    assert written[edge + 1][index] == 1000, written[edge + 1][index]
+
+
+def test_coefficient_write_meets_lms_update():
+    # at the edge of an LMS write the register write wins
+    case = gen_cases.case_lms()
+    check_write_wins(case, 0)
+
+    # one edge earlier the LMS step lands on the written value
+    trace = gen_cases.run_case(case, gen_cases.NOMINAL_OFFSET).coef_trace
+    edge, index = first_lms_write(trace)
+    step = trace[edge + 1][index] - trace[edge][index]
+    assert trace_with_write(case, edge - 1, index, 1000)[edge + 1][index] == 1000 + step
 
 
 def test_search_finds_reflections():
@@ -268,3 +303,5 @@ def test_checks_fail_on_bad_input():
         check_frozen(case)
     with pytest.raises(AssertionError):
         check_absent_cluster(model.Registers(gen_cases.CLUSTERS + 1))
+    with pytest.raises(AssertionError):
+        check_write_wins(gen_cases.case_lms(), -1)

@@ -37,7 +37,10 @@ module lms_tracker #(
   logic [3*NUM_CLUSTERS-1:0][15:0] selected;
 
   logic [27:0]                     scaled;
+  logic [16:0]                     step_next;
   logic [16:0]                     step;
+  logic                            round_up;      // bit below the shift point, added with the step
+  logic [NUM_CLUSTERS-1:0][2:0]    write_target;
   logic [15:0]                     current;
   logic [17:0]                     total;
   logic [15:0]                     updated;
@@ -69,7 +72,7 @@ module lms_tracker #(
   for (genvar c = 0; c < NUM_CLUSTERS; c++) begin : gen_cluster
     for (genvar k = 0; k < 3; k++) begin : gen_tap
       assign candidate_next[c][k] = lms_ok[c] && cluster_index == CLUSTER_BITS'(c) && tap_index == 2'(k);
-      assign selected[3 * c + k]  = target[c][k] ? coef[c][k] : 16'd0;
+      assign selected[3 * c + k]  = write_target[c][k] ? coef[c][k] : 16'd0;
     end
     assign lms_wr_data[c] = updated;
   end
@@ -100,7 +103,9 @@ module lms_tracker #(
   end
 
   // CLOCK GATE
-  assign gate_on = lms_en_active | (|target);
+  // The gate stays open until the write target has cleared, because a target held
+  // by a stopped clock would write its coefficient again in every cycle.
+  assign gate_on = lms_en_active | (|target) | (|write_target);
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -126,21 +131,37 @@ module lms_tracker #(
     end
   end
 
-  assign lms_wr_en = target;
-
-  // UPDATE
+  // STEP
   // Shifting 2g right by mu leaves floor(g / 2^mu) above bit 0 and the bit below the
   // shift point, g[mu - 1], in bit 0. Their sum is rnd(g, mu) for every mu including 0.
   assign scaled = 28'(signed'({gradient, 1'b0}) >>> mu);
 
   // A step beyond 17 bits saturates any coefficient, so it is clamped to keep the adder short.
   always_comb begin
-    step = scaled[17:1];
+    step_next = scaled[17:1];
     if (scaled[27:17] != {11{scaled[27]}}) begin
-      step = {scaled[27], {16{~scaled[27]}}};
+      step_next = {scaled[27], {16{~scaled[27]}}};
     end
   end
 
+  // Shift, add and saturation did not fit one cycle together, so the step is registered
+  // here and the coefficient is written one cycle later, at the end of C + 3.
+  always_ff @(posedge clk_gated) begin
+    step     <= step_next;
+    round_up <= scaled[0];
+  end
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      write_target <= '0;
+    end else begin
+      write_target <= target;
+    end
+  end
+
+  assign lms_wr_en = write_target;
+
+  // UPDATE
   always_comb begin
     current = '0;
     for (int i = 0; i < 3 * NUM_CLUSTERS; i++) begin
@@ -148,7 +169,7 @@ module lms_tracker #(
     end
   end
 
-  assign total = {{2{current[15]}}, current} + {step[16], step} + {17'd0, scaled[0]};
+  assign total = {{2{current[15]}}, current} + {step[16], step} + {17'd0, round_up};
 
   always_comb begin
     updated = total[15:0];

@@ -636,7 +636,7 @@
       if (err_state[slot] == 1) begin
         g = longint'(e0) * r_at(epoch, 2 * p - delay - k) + longint'(e1) * r_at(epoch, 2 * p + 1 - delay - k);
         coef_pend[c][k] = int'(rnd(g, cur_mu));
-        coef_pend_at[c][k] = cycle + 6;
+        coef_pend_at[c][k] = cycle + 7;
       end
     end
 
