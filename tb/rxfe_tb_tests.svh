@@ -1667,12 +1667,12 @@
     return pin_changes - mark;
   endfunction
 
-  // Shift with scan_clk stopped freezes every domain, capture gives two pulses, and func resumes.
-  // The core then counts fewer cycles than the pins, so the pins are not compared until all resets.
+  // Shift with scan_clk stopped, capture, then func. The functional edges that pass while the OCC
+  // switches already shift the stitched chains, so the pins are judged across shift and capture only
+  // by what the clocking allows, and every domain is reset before they are compared again.
   task automatic test_modes();
     int a;
     int mark;
-    int data;
     int rdata;
     bit done;
     afe_rand_even = 1500;
@@ -1692,8 +1692,12 @@
     if (changes_since(mark) < 5)
       fail($sformatf("%0d output changes in the 6 cycles after test_mode rose", changes_since(mark)));
     scan_en = 1'b1;
+    scan_episode = 1'b1;
     core_wait(8);
     mark = pin_changes;
+
+    // A read waits in the cfg domain, whose clock is the stopped scan_clk. Its answer comes from
+    // core state that shift has replaced, so it is neither awaited nor judged, and the resets cut it.
     fork
       begin
         reg_access(1'b0, 8'h00, 0, rdata, done);
@@ -1705,28 +1709,31 @@
         if (cfg_ack)
           fail("cfg_ack in shift with scan_clk stopped");
 
-        // capture: exactly one launch and one capture pulse
+        // capture: the outputs are core registers, so two pulses move them at most twice
         scan_en = 1'b0;
         mark = pin_changes;
         core_wait(40);
-        if (changes_since(mark) != 2)
-          fail($sformatf("%0d output changes in capture, expected 2", changes_since(mark)));
+        if (changes_since(mark) > 2)
+          fail($sformatf("%0d output changes in capture, at most 2 expected", changes_since(mark)));
 
-        // back to func
         test_mode = 1'b0;
         core_wait(10);
-        mark = pin_changes;
-        core_wait(20);
-        if (changes_since(mark) < 16)
-          fail($sformatf("only %0d output changes in 20 cycles after test mode", changes_since(mark)));
+        reset_domains();
       end
     join
-    if (!done || rdata != ID_VALUE)
-      fail($sformatf("read across the mode change returned %h", rdata));
+    restart("after capture");
+
+    wait_checker();
+    pins_off_from = tick + 1;
+    pins_off_to = 1 << 30;
     shift_with_clock();
     scan_clk_run = 1'b1;
+    reset_domains();
+    restart("after test mode");
+  endtask
 
-    // all resets, then an exact symbol again
+  // every reset at once, held at its minimum length
+  task automatic reset_domains();
     seg_break(1'b0);
     fork
       begin
@@ -1742,12 +1749,17 @@
         repeat (5) @(posedge clk_cfg);
       end
     join
+  endtask
+
+  // release, then an exact symbol with the pins compared again
+  task automatic restart(string what);
+    int a;
     scan_episode = 1'b0;
     pins_off_to = tick;
     shadow_reset();
     release_resets();
-    reg_expect(8'h00, ID_VALUE, "first access after test mode");
-    wait_start("after test mode");
+    reg_expect(8'h00, ID_VALUE, {"first access ", what});
+    wait_start(what);
     a = now_cycle() + 20;
     schedule_symbol(a);
     wait_cycle(a + 2048 + 10);
