@@ -11,7 +11,7 @@ export FLOW_SDC := constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 MODES := func shift capture
 
-.PHONY: synth scan floorplan pdn gplace scan-stitch place trunk-estimate cts route final eco ci-flow check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth scan floorplan pdn gplace scan-stitch place trunk-estimate cts cts-shift route final eco ci-flow check-floorplan check-floorplan-bad early FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 scan: $(FLOW_BUILD)/scan.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -20,9 +20,10 @@ gplace: $(FLOW_BUILD)/gplace.odb
 scan-stitch: $(FLOW_BUILD)/scan_stitch.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+cts-shift: $(FLOW_BUILD)/cts_shift.odb
 route: $(FLOW_BUILD)/route.odb
 droute: $(FLOW_BUILD)/droute.odb
-eco: $(FLOW_BUILD)/eco.odb
+eco: $(FLOW_BUILD)/eco_shift.odb
 final: $(FLOW_BUILD)/final.gds
 
 # STAGE INPUTS
@@ -60,19 +61,32 @@ $(eval $(call stage,gplace,$(FLOW_BUILD)/pdn.odb $(SDC_FILES)))
 $(eval $(call stage,scan_stitch,$(FLOW_BUILD)/gplace.odb))
 $(eval $(call stage,place,$(FLOW_BUILD)/scan_stitch.odb $(SDC_FILES)))
 $(eval $(call stage,cts,$(FLOW_BUILD)/place.odb flow/clock_trunk.tcl flow/clock_report.tcl $(SDC_FILES)))
-$(eval $(call stage,route,$(FLOW_BUILD)/cts.odb $(SDC_FILES)))
+$(eval $(call stage,cts_shift,$(FLOW_BUILD)/cts.odb flow/clock_report.tcl $(SDC_FILES)))
+$(eval $(call stage,route,$(FLOW_BUILD)/cts_shift.odb $(SDC_FILES)))
 $(eval $(call stage,droute,$(FLOW_BUILD)/route.odb))
-$(eval $(call stage,eco,$(FLOW_BUILD)/droute.odb $(SDC_FILES)))
+
+# ECO ROUNDS
+# One round a mode: func on the routed database, then shift on the result.
+define eco_round
+$(FLOW_BUILD)/$(1).sum: $(FLOW_BUILD)/$(2).odb flow/eco.tcl flow/load.tcl $(SDC_FILES) FORCE
+	$$(hash_inputs)
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
+	ECO_MODE=$(3) ECO_NAME=$(1) ECO_FROM=$(2) $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
+endef
+$(eval $(call eco_round,eco,droute,func))
+$(eval $(call eco_round,eco_shift,eco,shift))
 
 # FINAL VIEWS
 # The GDS is streamed from the DEF with the platform's layer map. The LEF paths in the KLayout technology
 # count from the DEF's folder, so it is written there.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-$(FLOW_BUILD)/final.sum: $(FLOW_BUILD)/eco.odb flow/final.tcl flow/load.tcl flow/clock_report.tcl $(SDC_FILES) FORCE
+$(FLOW_BUILD)/final.sum: $(FLOW_BUILD)/eco_shift.odb flow/final.tcl flow/load.tcl flow/clock_report.tcl $(SDC_FILES) FORCE
 	$(hash_inputs)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sum
-	FINAL_FROM=eco FINAL_NAME=final $(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }
+	FINAL_FROM=eco_shift FINAL_NAME=final $(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }
 
 $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -88,29 +102,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
 	mv $(FLOW_BUILD)/final_tmp.gds $@
 
 # HAND-OFF VIEWS
-# Read from the final database and GDS and written to VIEWS_DIR alone, so that a finished run's folder can
-# serve without being touched. Each timing view comes from a session with its own corner only.
-VIEWS_DIR := build/views
-VIEW_CORNERS := slow fast typ
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxfe_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS_DIR)/rxfe_$(mode).sdc) \
-  $(VIEWS_DIR)/rxfe.gds
-	@ls $(VIEWS_DIR)
-
-$(VIEWS_DIR)/rxfe_%.lib: FORCE
-	@test -f $(FLOW_BUILD)/final.odb || { echo "$(FLOW_BUILD)/final.odb is missing"; exit 1; }
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
-
-$(VIEWS_DIR)/rxfe_%.sdc: $(VIEWS_DIR)/rxfe_slow.lib FORCE
-	VIEW_CORNER=slow VIEW_MODE=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(OPENROAD) flow/views_sdc.tcl \
-	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
-
-$(VIEWS_DIR)/rxfe.gds: FORCE
-	@test -f $(FLOW_BUILD)/final.gds || { echo "$(FLOW_BUILD)/final.gds is missing"; exit 1; }
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_BUILD)/final.gds $@
+include mk/views.mk
 
 # CLOCK TRUNK ESTIMATE
 trunk-estimate: $(FLOW_BUILD)/place.odb
@@ -153,10 +145,14 @@ include mk/ci.mk
 
 # The whole sign-off from a clean checkout: the flow to GDS, the signoff command and the project's own checks.
 .PHONY: signoff own-checks
+# Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: final
-	signoff run signoff/rxfe.toml -j 8 --out build/signoff/rxfe
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run signoff/rxfe.toml -j 8 --out build/signoff/rxfe || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
 
 own-checks: final
 	$(MAKE) check-scan check-occ check-xprop check-tm2 check-clock-tree check-floorplan \
-	  FINAL_SPEF_SLOW=$(FLOW_BUILD)/final.spef FINAL_SPEF_FAST=$(FLOW_BUILD)/final.spef
+	  FINAL_SPEF_SLOW=$(FLOW_BUILD)/final_slow.spef FINAL_SPEF_FAST=$(FLOW_BUILD)/final_fast.spef
