@@ -235,13 +235,24 @@ foreach half {0 1} {
   }
   set tap_points [lmap key $half_regions { centroid [dict get $regions $key] }]
   set half_x [expr {([lindex $tap_points 0 0] + [lindex $tap_points end 0]) / 2}]
+  # The half-trunk's end drove every tap and gate of its half over 0.4 pF of wire and took 0.46 ns. Each
+  # branch now starts with a driver of its own beside it, and a small gate's driver clocks the gate directly.
   set half_net [add_line clock_core_half$half $centre_x $centre_y $half_x $centre_y $centre_net]
+  set branch_count 0
   foreach inst $small_gates {
-    if {([lindex [cell_centre $inst] 0] < $centre_x) == ($half == 0)} { add_gate_tap $inst $half_net }
+    if {([lindex [cell_centre $inst] 0] < $centre_x) == ($half == 0)} {
+      set branch_net [add_buffer clock_core_half${half}_branch_$branch_count $half_x $centre_y $half_net]
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $branch_net
+      incr branch_count
+    }
   }
   foreach key $half_regions point $tap_points {
     lassign $point x y
-    set tap_net [add_buffer "clock_core_tap[join $key _]" $x $y $half_net]
+    set branch_net [add_buffer clock_core_half${half}_branch_$branch_count $half_x $centre_y $half_net]
+    incr branch_count
+    set tap_net [add_buffer "clock_core_tap[join $key _]" $x $y $branch_net]
     dict set core_taps $tap_net $point
   }
 }
@@ -264,8 +275,9 @@ move_sinks $adc_sink_pins [dict create $adc_tap [list $x $y]]
 lappend clock_tap_nets $adc_tap
 
 # SCAN CLOCK
-# scan_clk enters beside clk_core: one buffer at the mouth feeds the core OCC, and placed lines reach the adc
-# OCC and the register port's clock multiplexer.
+# scan_clk enters beside clk_core. The core OCC's scan gate stays on the port, as its functional gate does on
+# clk_core, because shift set the worst core insertion with a buffer there. One buffer at the mouth starts the
+# placed lines to the adc OCC and the register port's clock multiplexer.
 set scan_net [[$block findBTerm scan_clk] getNet]
 set scan_sinks {}
 foreach iterm [$scan_net getITerms] { lappend scan_sinks $iterm }
@@ -280,6 +292,8 @@ foreach iterm $scan_sinks {
     $iterm connect $scan_adc
   } elseif {[string match u_clk_test_mux.* $owner]} {
     $iterm connect $scan_cfg
+  } elseif {$owner eq "u_occ_core.u_scan_cg.u_cell"} {
+    $iterm connect $scan_net
   } else {
     $iterm connect $scan_root
   }

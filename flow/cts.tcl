@@ -41,9 +41,9 @@ report_worst_slack -min
 
 # BRANCH BALANCE
 # The trunk reaches the west taps about 0.4 ns before the east taps and the gates on the east half-trunk,
-# and the tree builder balances each tap on its own. Each branch below a core tap or a gate tap gets buffers
-# at its root until its earliest sink is within branch_window of the latest sink of the clock, as long as
-# its own latest sink stays a step clear of that.
+# and the tree builder balances each tap on its own. Each branch below a core tap, a gate tap or a branch
+# driver gets buffers at its root until its earliest sink is within branch_window of the latest sink of the
+# clock, as long as its own latest sink stays a step clear of that.
 source [file dirname [info script]]/clock_report.tcl
 set branch_window 0.3
 set branch_step 0.1
@@ -54,7 +54,7 @@ proc branch_root {pin} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {[regexp {^clock_core_(tap|gate_)} [$inst getName]]} { return $inst }
+    if {[regexp {^clock_core_(tap|gate_|half[01]_branch_)} [$inst getName]]} { return $inst }
     set input [$inst findITerm A]
     if {$input eq "NULL"} { set input [$inst findITerm CLK] }
     if {$input eq "NULL"} { return "" }
@@ -79,7 +79,9 @@ proc branch_span {pins} {
 }
 set latest 0.0
 dict for {root pins} $branch_pins {
-  set latest [expr {max($latest, [lindex [branch_span $pins] 1])}]
+  lassign [branch_span $pins] earliest branch_latest
+  puts [format "branch %-55s %4d sinks, %.3f to %.3f ns" [$root getName] [llength $pins] $earliest $branch_latest]
+  set latest [expr {max($latest, $branch_latest)}]
 }
 set branch_count 0
 for {set round 0} {$round < 5} {incr round} {
@@ -155,10 +157,12 @@ puts "SRAM clock delay buffers: $delay_count"
 # Both corners are repaired in one pass. The hold margin covers the gap between the placement estimate and
 # the extracted wires, which was a few tens of picoseconds at sign-off on other blocks here.
 repair_electrical -slew_margin 20 -cap_margin 20
+buffer_sram_outputs cts
 repair_timing -setup -setup_margin 0.1 -max_passes 200
 # Setup repair removes buffers that the first repair added, which left loads of ten on some nets.
 repair_electrical -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
+pad_sram_hold cts 0.15
 
 # LEGALIZATION
 detailed_placement

@@ -13,12 +13,8 @@ write_def $build_dir/$prefix.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/$prefix.v
 
 # TIMING ON ROUTED WIRES
-# The kit has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$prefix.spef
-read_spef -corner slow $build_dir/$prefix.spef
-read_spef -corner fast $build_dir/$prefix.spef
+# The kit has one set of extraction rules. Each corner gets its copy with the capacitance scaled.
+extract_corners $prefix
 report_design_area
 report_worst_slack -max
 report_tns -max

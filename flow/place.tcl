@@ -2,6 +2,43 @@ source [file dirname [info script]]/load.tcl
 load_stage scan_stitch
 read_constraints $::env(FLOW_SDC)
 
+# PORT BUFFERS
+# Every port but the clocks meets one buffer, which stands at its pin. The net between port and buffer is
+# kept from repair, so that no later step removes the buffer or adds another. The mode pins are under case
+# analysis, which buffer_ports skips, so it is lifted for the step.
+set block [ord::get_db_block]
+set old_cells [dict create]
+foreach inst [$block getInsts] { dict set old_cells [$inst getName] 1 }
+set clock_nets [lmap port {adc_clk clk_core clk_cfg scan_clk} { [$block findBTerm $port] getNet }]
+foreach net $clock_nets { $net setDoNotTouch 1 }
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+read_constraints $::env(FLOW_SDC)
+foreach net $clock_nets { $net setDoNotTouch 0 }
+set core [$block getCoreArea]
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]]} continue
+  set bterm ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      set bterm [lindex [$net getBTerms] 0]
+      set port_net $net
+    }
+  }
+  if {$bterm eq ""} { error "port buffer [$inst getName] reaches no port" }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + [ord::microns_to_dbu 2]), [$core xMax] - [ord::microns_to_dbu 6])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + [ord::microns_to_dbu 2]), [$core yMax] - [ord::microns_to_dbu 6])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $port_net setDoNotTouch 1
+  lappend port_buffers $inst
+}
+puts "port buffers: [llength $port_buffers]"
+detailed_placement
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_electrical -slew_margin 20 -cap_margin 20

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-load_stage cts
+load_stage cts_shift
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set report_dir $build_dir/reports
