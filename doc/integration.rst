@@ -6,59 +6,248 @@ four times in all. This note lists what the chip team needs to place, supply,
 clock and time it. Ports and registers are in the interface document
 (Cochabamba-RXFE interface).
 
-Views
------
+Hand-off views
+--------------
 
-``make views`` writes every hand-off view into ``build/views/`` from the
-routed database.
+``make views`` writes the hand-off views into ``build/views/`` from a finished
+run and checks them. ``FLOW_BUILD`` names the run's folder and ``VIEWS_DIR``
+the output, as in ``make views FLOW_BUILD=build/flow2 VIEWS_DIR=build/views-dev``.
+The figures in this note are from route-2.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Contents
+     - Mode and corner
    * - layout
      - ``rxfe.gds``
-     - with the kit's SRAM layouts merged in
+     - the run's GDS with the kit's SRAM layouts merged in
+     - none
    * - abstract
      - ``rxfe.lef``
-     - pins, obstructions on Metal1 to TopMetal1, supply pins on TopMetal1
-   * - timing
-     - ``rxfe_slow.lib``, ``rxfe_fast.lib``, ``rxfe_typ.lib``
-     - each written in a session of its own with one corner loaded
+     - outline, signal pins with their antenna areas, supply pins on
+       TopMetal1, obstructions on Metal1 to TopMetal1. The TopMetal1
+       obstruction stands 1.64 um (the TopMetal1 spacing) clear of every
+       supply strap, so that the chip grid's vias can land
+     - none
    * - netlist
      - ``rxfe.v``
-     - final netlist with scan stitched
+     - final netlist with scan stitched, without fill cells
+     - none
    * - parasitics
-     - ``rxfe_slow.spef``, ``rxfe_fast.spef``
-     - extracted from the routed database
+     - ``rxfe_slow.spef``, ``rxfe_typ.spef``, ``rxfe_fast.spef``
+     - the run's extraction of the routed database
+     - the corner in the name
+   * - timing
+     - ``rxfe_func_slow.lib``, ``rxfe_func_typ.lib``, ``rxfe_func_fast.lib``
+     - interface timing model
+     - func, at the corner in the name
+   * - timing
+     - ``rxfe_shift_*.lib``, ``rxfe_capture_*.lib``
+     - interface timing model
+     - shift or capture, at the corner in the name
    * - constraints
-     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
-     - the block's own constraints per mode
+     - ``rxfe_func.sdc``, ``rxfe_shift.sdc``, ``rxfe_capture.sdc``
+     - the block's own constraints with every value resolved
+     - the mode in the name, for every corner
+
+The slow corner is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and
+-40 C (the SRAMs' fast Liberty is at -55 C). Each Liberty file is written in an
+OpenROAD session of its own with only its corner loaded, because with several
+corners loaded the fast view gets the slow clock-to-output.
+
+The kit has one set of extraction rules, so every corner comes from one
+extraction. A run that scales the extracted capacitance by corner writes one
+SPEF per corner, and each is handed off under its corner's name. Route-2 has a
+single unscaled extraction, so its three SPEFs are the same file and its views
+carry no RC spread between the corners.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty files are written by ``write_timing_model`` with the clocks
+propagated on the extracted wires. The setup, hold and clock-to-output arcs
+therefore include the block's own clock insertion, and each clock pin carries
+its insertion as minimum and maximum clock tree path. The clock ports are read
+undriven, because a driving cell would be counted into every arc from the
+clock. ``write_timing_model`` sets the block's derates and port budgets aside,
+so the arcs hold no OCV derate and the chip applies its own.
+
+.. list-table:: Clock tree path, earliest to latest register, rising edge (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Views
+     - Slow
+     - Typical
+     - Fast
+   * - ``adc_clk``
+     - func, capture
+     - 0.291 to 1.522
+     - 0.184 to 0.976
+     - 0.126 to 0.664
+   * - ``clk_core``
+     - func, capture
+     - 0.296 to 2.324
+     - 0.193 to 1.494
+     - 0.137 to 1.027
+   * - ``clk_cfg``
+     - func, capture
+     - 0.665 to 0.712
+     - 0.443 to 0.475
+     - 0.313 to 0.335
+   * - ``scan_clk``
+     - shift
+     - 1.059 to 2.470
+     - 0.687 to 1.584
+     - 0.484 to 1.093
+
+The earliest registers of ``adc_clk`` and ``clk_core`` are the OCC control
+flip-flops beside the clock pins, and the latest figure is the datapath.
+
+The chip times its own shift and capture, so both modes have views of their
+own:
+
+* Func views are for mission mode, with ``test_mode``, ``scan_en`` and
+  ``scan_clk`` low.
+* In shift every register of the fast domains runs on ``scan_clk``. The shift
+  views time the AFE, reference, FFT, register and scan ports against
+  ``scan_clk``.
+* The capture views differ from the func views only at ``rst_adc_n``,
+  ``rst_core_n`` and ``rst_cfg_n``, because with ``test_mode`` high the reset
+  synchronizers pass the reset pins straight through.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is written by ``write_sdc`` after the mode's constraints were read on
+the extracted wires with the slow and fast corner loaded. The port budgets
+count from a reference pin, the clock pin of the register nearest the mean
+clock arrival at both corners. The files source nothing and use no variables.
+Unlike the timing views they keep the ``sg13g2_buf_8`` drivers of the clock
+ports.
+
+Checks
+~~~~~~
+
+``make views`` ends with ``make check-views``, and ``make check-views-bad``
+shows each check failing on its bad input from ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Route-2
+   * - ``check-views-gds``
+     - no shape on TopMetal2 (``scripts/check_tm2.py``), and every SRAM cell
+       placed and equal to the kit's layout on every layer
+       (``scripts/check_gds_macros.py``)
+     - no TopMetal2 shape. 1024x32 placed 4 times, 512x32 and 64x64 once
+       each, 34 layers compared, none differs
+   * - ``check-views-place``
+     - four copies placed in a fresh OpenROAD database from the kit's
+       technology LEF, the standard-cell LEF and the abstract
+       (``scripts/place_four.tcl``): orientation, keep-out of 10 um around
+       each copy, ``check_placement``, supply pins and obstructions, every
+       signal pin on its edge and on a track, and the detailed router's pin
+       access
+     - passes. Two rows of two, R0 and MY below, MX and R180 above, 20.16 um
+       apart across and 22.68 um between the rows. 816 pins on their edges
+       and tracks, no pin without an access point
+   * - ``check-views-sdc``
+     - each written SDC read in a fresh OpenSTA session on ``rxfe.v`` and
+       ``rxfe_slow.spef`` (``scripts/check_sdc_load.tcl``). Any warning fails,
+       a name that matches nothing among them
+     - passes in all three modes, no warning
+
+The merged GDS repeats the shapes of the sub-cells that the three SRAM kinds
+share, which is why the layers are compared after merging. The geometry is
+the kit's. In the SDC load 375 drivers have no parasitics, and none of them
+has a load: 164 dummy loads of the clock tree, 208 unused SRAM outputs and
+``cfg_wdata[25]`` to ``cfg_wdata[27]``.
 
 Placement
 ---------
 
-* The block is placed in R0 or MY only. MX and R180 turn the SRAMs' pin edges
-  away from the logic they serve, which is not what was timed.
-* Pins are on their edges as listed in the interface document: AFE west,
-  reference south, FFT east, register port, clocks and scan north.
-* Nothing of the block is drawn on TopMetal2, which belongs to the chip grid.
-  Chip straps may run over the block freely, within the kit's TM2.bR rule
-  against each other.
+The block is 2,248.32 x 1,508.22 um. Its pins stand on the edges that the
+interface document gives, each group packed at about 1 um pitch. Positions are
+from the block's lower left corner in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+   * - west
+     - ``afe_data``, ``rst_adc_n``, ``adc_clk``
+     - Metal3
+     - y 724 to 765
+   * - south
+     - ``ref_data``, ``ref_sym``
+     - Metal2
+     - x 1,115 to 1,134
+   * - east
+     - ``fft_data``, ``fft_valid``, ``fft_sym``
+     - Metal3
+     - y 692 to 720
+   * - north
+     - ``clk_core``, ``rst_core_n``, ``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - Metal2
+     - x 759 to 779
+   * - north
+     - ``clk_cfg``, ``rst_cfg_n`` and the register port
+     - Metal2
+     - x 1,475 to 1,550
+
+R0 gives the pin sides of the interface document. MY swaps west and east (AFE
+east, FFT west) and keeps the register port, clocks and scan north and the
+reference south. MX swaps north and south, and R180 does both. All four are
+allowed, because the block's layout, its timing views and its supply pins do
+not change under a mirror, so the chip may use any of them and route each pin
+group to where it lands. Four copies in two rows of two, R0 in the west column
+and MY in the east one, turn every AFE edge outward and leave the FFT edges on
+a shared middle channel. R90 and R270 are not allowed: they would turn the
+block's TopMetal1 supply straps parallel to TopMetal2's preferred direction,
+so a chip grid on TopMetal2 could not cross them. The abstract declares no
+SYMMETRY, so the orientation is given explicitly when the block is placed.
+
+The chip should keep its standard cells 10 um clear of the outline, as the
+block does around its own SRAMs. The block's rows stop 10.08 um inside its west
+and east edges and 11.34 um inside its north and south edges, so the cells of
+the two levels stay at least 20 um apart. The abstract obstructs Metal1 to
+TopMetal1 over the block, apart from the supply pins, so chip wires reach the
+signal pins from outside only, and the space in front of each pin group is
+left to them.
+
+Nothing of the block is drawn on TopMetal2, and the abstract leaves TopMetal2
+open for the chip's straps and wires. The kit's TM2.bR rule asks for 5 um
+between TopMetal2 lines where one is wider than 5 um and they run side by side
+for over 50 um. Any chip line that crosses the block runs beside its
+neighbours for the full 1,508 um height or 2,248 um width, so a chip strap
+wider than 5 um over the block needs 5 um to every TopMetal2 neighbour there,
+whether strap or signal wire. The block adds no shape to this (the TopMetal2
+check finds none on route-2), so the rule is checked on the chip's merged
+layout.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. The chip
-grid joins them from TopMetal2 with vias only. The SRAM array supply
-(``VDDARRAY!``) is joined to ``VDD`` inside the block.
+The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``, 2.2 um
+wide and upright. They alternate every 37.8 um, so a TopMetal2 strap across the
+block meets one of its own net every 75.6 um. The chip grid joins them from
+TopMetal2 with vias only. The SRAM array supply (``VDDARRAY!``) is joined to
+``VDD`` inside the block.
 
-The requirements allow a static drop of 3% per rail over the whole chip. The
-block uses its own share, measured from its TopMetal1 pins, and the chip grid
-must keep the drop down to those pins within the rest. The measured block share
-is in the README.
+The specification allows a static drop of 3% per rail from the chip's supply
+to the cells, and the drops of the chip grid and of the block add. Route-2
+measures 0.13% (1.59 mV) inside the block from its TopMetal1 pins, so the chip
+grid may drop up to 2.87% down to those pins.
 
 Clocks and resets
 -----------------
@@ -91,13 +280,27 @@ Timing at the boundary
    * - ``scan_*`` against ``scan_clk``, shift only
      - 40% of 40 ns each way
 
+The AFE window counts from ``adc_clk`` at the block's pin, because the AFE
+forwards the clock with its data. The other budgets count from the clock as it
+reaches the block's registers (a register near the mean insertion), which is
+where a chip tree balanced against the Liberty latency delivers it.
+
 Antennas
 --------
 
-The abstract written by OpenROAD carries no antenna values. Nets that cross the
-block edge can break the antenna rule in the chip while the block's own check
-passes. An ``sg13g2_antennanp`` diode should be placed at the chip level beside
-each gate that drives a block input and beside each block output's load.
+Every signal pin of the abstract carries antenna areas on its own layer, taken
+from the route-2 netlist:
+
+* ``ANTENNAGATEAREA`` is the gate area of the cell inputs that the port's net
+  reaches inside the block, summed from the cells' LEF.
+* ``ANTENNADIFFAREA`` is the diffusion of the cell that drives an output, plus
+  that of the block's antenna diodes on the net. 49 of the 128 inputs have
+  diodes.
+
+``cfg_wdata[25]`` to ``cfg_wdata[27]`` reach no cell and carry no value. The
+abstract gives no partial metal area, so the chip's check counts only the
+chip's wire from the pin. Ports that reach several cells now will meet one
+buffer each after the next run, and the values will change with the netlist.
 
 Test
 ----

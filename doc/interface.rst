@@ -291,27 +291,76 @@ entries at or beyond ``RANK_COUNT`` read as zero.
 Where requests meet
 -------------------
 
+A register transfer is carried out in the core at one ``clk_core`` edge. A read
+returns the register as it stood before that edge, and a core update at the
+same edge shows in the next read.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
+   * - two transfers in a row, to one register or to two
+     - they reach the core in order and never overlap, because a request goes
+       out only after the core has lowered its acknowledge of the previous one.
+       A read returns every write acknowledged before it (the pending value
+       for a pending register), unless the core has changed the register since
+   * - a read while the core updates the register (``STATUS``,
+       ``RANK_COUNT``, ``FIFO_OFFSET``, a coefficient)
+     - order is free: the read returns the old or the new value, never a mix
    * - register write to a coefficient and LMS update of it at the same edge
      - the register write wins, the LMS result is dropped
    * - register write to a coefficient while the LMS runs, at other edges
-     - order is free: the coefficient then adapts on from the written value
-   * - rank read during an insertion
-     - the read waits for the end of the current memory step (at most three
-       cycles) and returns the entry as it stands. ``RANK_HI`` always belongs
-       to the entry of the last ``RANK_LO`` read
+     - order is free. An update after the write adapts on from the written
+       value, and one before it is overwritten
+   * - a pending register written while clusters, the LMS or a symbol run
+     - the running settings stay until the next ``ref_sym``, which copies the
+       pending values held before the edge that ends cycle A + 1 (A is the
+       cycle of ``ref_sym`` at the port). A write that the core makes at that
+       edge waits for the following ``ref_sym``, so settings written on both
+       sides of a ``ref_sym`` take effect one symbol apart
    * - two writes to a pending register before ``ref_sym``
      - the last one takes effect
+   * - ``WIN_CFG`` written while a symbol is in progress
+     - the symbol keeps the ``WIN_CFG`` of its own ``ref_sym``. The new value
+       is taken by the next ``ref_sym`` that the window accepts
+   * - ``ref_sym`` inside a symbol
+     - the window ignores it and sets ``SYM_ERROR``. The pending cluster and
+       LMS settings are still copied, and an armed sweep starts at it
+   * - ``SEARCH_CFG`` written while a sweep is armed or running
+     - a sweep takes ``SEARCH_CFG`` when it starts, at its ``ref_sym``. A later
+       write waits for the next sweep, though reads return it at once
    * - ``SEARCH_CMD.START`` while a sweep runs
-     - the running sweep ends without done, and a new one is armed
+     - the running sweep ends without done, and a new one is armed. The list
+       keeps its entries until the new sweep starts
+   * - ``SEARCH_CMD.START`` at the same edge as a ``ref_sym``
+     - the sweep starts at the following ``ref_sym``
+   * - ``SEARCH_CMD.STOP`` during an insertion
+     - the insertion under way is completed, and the window's other candidates
+       are dropped
+   * - rank read during an insertion
+     - the read waits at most one cycle and delays the insertion by one cycle.
+       It returns the entry as stored then. While entries are being moved down,
+       one entry can read at two positions, and the new entry appears when its
+       insertion ends. ``RANK_COUNT`` counts it from the insertion's first
+       write. The list is final once ``SWEEP_DONE`` reads as set
+   * - ``RANK_HI`` after ``RANK_LO`` of another entry, or after none
+     - ``RANK_HI`` always returns the magnitude of the last ``RANK_LO`` read,
+       and zero if there was none since the core reset
    * - W1C of a flag at the edge that sets it
      - the flag stays set
-   * - ``ref_sym`` inside a symbol
-     - ignored, ``SYM_ERROR`` set
+   * - FIFO underflow or overflow
+     - reading goes on every cycle and the errors stay valid, so the output
+       keeps its timing, but the words read are stale, overwritten or caught
+       while being written. The sticky flag is set and ``FIFO_OFFSET`` keeps
+       its value. Only ``rst_adc_n`` or ``rst_core_n`` starts the read side
+       again, after which ``FIFO_OFFSET`` is read and the search run again
+   * - history memory written and read in one cycle
+     - never the same word: the read lag is at least 3 words in a cluster and
+       1 word in the search
+   * - head memory written and read in one cycle
+     - never: it is written only in a symbol's extension and read only in its
+       body
    * - a request while ``rst_core_n`` is asserted
      - waits, and is carried out after the reset ends
    * - a request in flight when ``rst_cfg_n`` asserts
@@ -330,8 +379,9 @@ Status flags and interrupt
 --------------------------
 
 ``cfg_irq`` is the OR of the sticky flags of ``STATUS`` masked by ``IRQ_EN``,
-synchronized into ``clk_cfg``. It is low while ``rst_cfg_n`` or ``rst_core_n``
-is asserted, because the flags clear with the core reset.
+synchronized into ``clk_cfg``. It is low while ``rst_cfg_n`` is asserted and
+falls within three ``clk_cfg`` edges of ``rst_core_n`` asserting, because the
+flags clear with the core reset.
 
 Test ports
 ----------

@@ -262,12 +262,12 @@ updates coefficient i = C mod (3 NUM_CLUSTERS), when ``LMS_EN`` is set, the
 error is valid, and cluster c is enabled and not in a settings change::
 
     g    = e_0 * r[2p - D_c - k] + e_1 * r[2p + 1 - D_c - k]      (p = C + 1, 27 bits)
-    coef = sat16(coef + rnd(g, LMS_MU))                            at the end of cycle C + 2
+    coef = sat16(coef + rnd(g, LMS_MU))                            at the end of cycle C + 3
 
 The reference samples are the ones the cluster used for that error, carried in
 the cluster's delay line. A register-port write to the same coefficient at the
 same edge wins, and the LMS result is dropped. An update therefore first
-affects the error captured at the end of cycle C + 6. With zero reference
+affects the error captured at the end of cycle C + 7. With zero reference
 samples (before reset) g is zero and the coefficient is unchanged.
 
 Search
@@ -290,15 +290,17 @@ w = 511.
 
 At the end of each window all four accumulators are candidates, offered to the
 rank engine in the order j = 0, 1, 2, 3. ``LEN_LOG2`` is 10 to 15, because
-the minimum window of 1,024 pairs must cover four worst-case insertions (about
-200 cycles each) plus the register reads that can interrupt them. A write of 1
-to ``SEARCH_CMD.STOP`` ends a sweep without the done flag.
+the shortest window must cover four insertions. An insertion at the head of a
+full list takes 192 cycles (63 entries moved in three cycles each, plus
+three), so four take 768 cycles, and a window of 1,024 pairs leaves 256 cycles
+for register reads, which delay an insertion by one cycle each. A write of 1 to
+``SEARCH_CMD.STOP`` ends a sweep without the done flag.
 
 Rank list
 ~~~~~~~~~
 
-The rank memory keeps up to 64 entries sorted by magnitude |acc|, largest at
-entry 0. A candidate is inserted ahead of the first entry with a strictly
+The rank memory keeps up to 64 entries sorted by magnitude ``|acc|``, largest
+at entry 0. A candidate is inserted ahead of the first entry with a strictly
 smaller magnitude, or appended if there is none and the list holds fewer than
 64 entries. If the list is full, the last entry falls off. A candidate no
 larger than the last entry of a full list is dropped. Ties keep the older
@@ -310,11 +312,12 @@ the busy flag clears. The list is complete then. The entry count restarts at
 zero when a sweep starts, and entries at or beyond the count read as zero, so
 no entry of an earlier sweep is ever returned.
 
-A register read of the rank memory waits until the rank engine is between two
-memory steps, so it delays an insertion by at most three cycles. Reading an
-entry's low word copies the whole entry into a holding register, and the high
-word is read from that register, so an entry is never read torn. During a sweep
-the list is read as it stands at that moment.
+A register read takes the rank memory's port for one cycle, in any cycle in
+which the insertion does not write a moved entry. It waits at most one cycle
+and delays an insertion by one cycle. Reading an entry's low word copies the
+whole entry into a holding register, and the high word is read from that
+register, so an entry is never read torn. During a sweep the list is read as it
+stands at that moment.
 
 Receive window
 --------------
@@ -439,6 +442,12 @@ Tester protocol:
 * Resets are held high in both test modes. In test mode the reset
   synchronizers pass the reset pins straight through.
 
+Functional state is not kept through shift. A scan flip-flop takes its scan
+input at every edge it sees while ``scan_en`` is high, and that includes the
+functional edges that pass before the OCC has moved to ``scan_clk``. After
+shift, the functional state is whatever was shifted in. It is defined again by
+a reset or by the next scan load.
+
 The OCC simulation counts, at gate level with back-annotated delays, exactly
 two pulses per capture and no pulse narrower than 45% of the period at any mode
 change, with the phase of every change swept.
@@ -447,33 +456,66 @@ Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each fast domain must have at most 2.7 ns of insertion delay from its source
-port and at most 0.6 ns of skew, in every mode, OCC included. A stock tree
-comes to about 2.8 ns at slow with derates, so the upper tree is built by
-script: the core OCC sits at the mouth of the north channel where ``clk_core``
-and ``scan_clk`` enter, and a trunk of large buffers placed about every 500 um
-carries the clock to the die centre and on to one tap per region. Clock tree
-synthesis builds only the leaves below the taps.
+port and at most 0.6 ns of skew, in every mode, OCC included. A tree that clock
+tree synthesis builds alone from the north channel exceeds the limit (Design
+review, R9), so the upper core tree is placed by script:
+
+* The core OCC stands at the mouth of the west north channel, under the
+  ``clk_core`` and ``scan_clk`` pins. Its control flops hang on a small
+  buffered branch of their own, so the port drives only the functional gate
+  and that branch.
+* A trunk of ``sg13g2_buf_16``, one about every 500 um, runs from the OCC to
+  the die centre and on as two half-trunks.
+* Unit clock gates over more than 100 registers hang on the die centre, the
+  smaller ones on the half-trunk of their side. The other core registers go to
+  eight region taps (four across, two high), each at the centroid of its
+  sinks.
+* Clock tree synthesis builds only the leaves below the taps and gates. Early
+  branches then get buffers at their root until their earliest sink is within
+  0.3 ns of the latest sink of the clock.
+* The adc OCC stands at the ``adc_clk`` pin with one tap for the whole domain.
+  ``scan_clk`` reaches it and the register port's clock multiplexer by placed
+  lines of buffers from the north channel.
+
+The route-2 column is the path to the latest core sink (a product register of
+cluster 2) in func at the slow corner, with extracted wires and the 5% late
+derate.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment, core domain, slow corner
      - Budget (ns)
-   * - pin to OCC, OCC gate and multiplexer
+     - Route-2 (ns)
+   * - pin to OCC output, OCC gate and multiplexer
      - 0.6
+     - 0.44
    * - trunk to the die centre
      - 0.5
-   * - upper tree to region taps
+     - 0.47
+   * - upper tree to the gate or region tap, balance buffers included
      - 0.6
+     - 0.61
    * - unit clock gate
      - 0.2
+     - 0.18
    * - leaf buffers
      - 0.4
-   * - total before derate (limit 2.7)
-     - 2.3
+     - 0.81 (five levels)
+   * - total (limit 2.7)
+     - 2.3 before derate
+     - 2.51
+
+In shift ``scan_clk`` reaches the OCC output 0.16 ns later than ``clk_core``,
+so shift is the worst mode at 2.676 ns, 24 ps under the limit. Core skew is
+0.506 ns in every mode. The adc domain comes to 2.145 ns in shift with 0.076 ns
+of skew.
 
 SRAM clock pins are sinks of the same tree and must not arrive later than their
-read registers.
+read registers. The flow delays each SRAM clock until it leads its earliest read
+register by at most 100 ps, because the read path binds. On route-2 two arrive
+later, the history memory of cluster 1 by 0.100 ns and the head memory by
+0.022 ns, and both read paths still meet setup.
 
 Resets
 ------
@@ -516,16 +558,72 @@ never look new, so neither side needs the other's reset.
 Floorplan
 ---------
 
-Standard cells plus macros fill 56% of the core at the start. The outline is
-near 3:2. The first synthesis at three clusters gives 599,578 um2 of standard
-cells with scan flops and 1,257,808 um2 of macros, so the core is 2228.16 x
-1485.54 um (56.11%) and the die 2248.32 x 1508.22 um. That is wide enough for
-three 685 um macros in a row with channels of 85.84 um, above the 80 um
-minimum, so the macros stand in two rows along the north and south edges, pin
-edges facing a central band of logic. The head memory keeps the east end of the
-south row beside the window, and the middle of the south row is left to the
-reference registers, which write every history memory. A core too narrow for
-three macros in a row would move the head into the band beside the rank memory.
+The outline is sized for 56% utilization at the start and a 3:2 aspect. The
+netlist of route-1 and route-2 (three clusters, scan flops included) has
+599,578 um2 of standard cells, and the six SRAMs take 1,257,808 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+     - Derivation
+   * - core area
+     - 3,316,761 um2
+     - (599,578 + 1,257,808) / 0.56
+   * - core height
+     - 1,485.54 um
+     - sqrt(area / 1.5), rounded to 393 rows of 3.78 um
+   * - core width
+     - 2,228.16 um
+     - 1.5 x height, rounded to 4,642 sites of 0.48 um
+   * - utilization at start
+     - 56.11%
+     - 1,857,386 um2 in 3,310,021 um2
+   * - die
+     - 2,248.32 x 1,508.22 um
+     - core plus 10.08 um (21 sites) west and east, 11.34 um (3 rows) north
+       and south
+   * - channel between north macros
+     - 85.84 um
+     - (2,228.16 - 3 x 685.49) / 2, at least 80 um
+
+Three 685.49 um macros fit a row with 80 um channels while the core is at least
+2,216.47 um wide. At 56% that takes about 576,000 um2 of standard cells, so the
+netlist clears it by 4%. Below that, the floorplan script puts two macros in
+each row and moves the head memory into the band beside the rank memory.
+
+The macros stand in two rows along the north and south edges, pin edges facing
+a central band of logic. The middle of the south row is left to the reference
+registers, which write every history memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro, size (um)
+     - Place
+     - Orientation
+   * - history, clusters 0 and 1
+     - 2P_1024x32, 685.49 x 385.37
+     - north row, west and middle
+     - R0, pins down
+   * - history, search
+     - 2P_1024x32
+     - north row, east
+     - R0, pins down
+   * - history, cluster 2
+     - 2P_1024x32
+     - south row, west
+     - MX, pins up
+   * - extension head
+     - 2P_512x32, 685.49 x 219.77
+     - south row, east, beside the window
+     - MX, pins up
+   * - rank list
+     - 1P_64x64, 784.48 x 64.36
+     - band, 150 um below the search history, 100 um from the east core edge
+     - MX, pins up
 
 ::
 
@@ -542,11 +640,17 @@ three macros in a row would move the head into the band beside the rank memory.
 * The combiner, the subtractor and the LMS sit at the centre, the window and
   the output registers at the east edge beside the head memory.
 * The rank memory lies in the band under the search logic, pins facing it.
-* North pins sit in the channels between the north macros, with ``clk_core``
-  and ``scan_clk`` in one channel.
-* Channels between macros are at least 80 um, with soft blockages at their
-  mouths.
+* North pins sit in the two channels between the north macros, on Metal2.
+  ``clk_core``, ``rst_core_n``, ``scan_clk`` and the scan pins take
+  the west channel, with the core OCC at its mouth. The 78 pins of the
+  register port, ``clk_cfg`` and ``rst_cfg_n`` included, take the east one.
+* Every macro keeps a 10 um halo without rows. The north channels carry soft
+  blockages from the halo below the macros to the core edge, so they hold
+  pins and wires rather than logic.
 
-The grid uses Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins
-and TopMetal1 straps as the block's supply pins. Nothing is drawn on
-TopMetal2. Signals route on Metal1 to TopMetal1.
+The grid uses Metal1 rails, Metal5 straps (2.0 um on a 20.16 um pitch) over the
+SRAMs' Metal4 supply pins and TopMetal1 straps (2.2 um on a 75.6 um pitch) as
+the block's supply pins. Nothing is drawn on TopMetal2. Signals route on Metal1
+to TopMetal1. The static drop of 3% per rail is shared between the block and
+the chip grid, because their drops add. Route-2 measures 0.13% (1.59 mV)
+inside the block.

@@ -60,9 +60,36 @@ Testbench runs
        acknowledge
    * - ``window``
      - fold lengths 2 to 1,024, an invalid head, FIFO underflow and overflow,
-       the cfg domain on ``scan_clk`` in shift
+       test mode entry, shift with ``scan_clk`` stopped and capture, the cfg
+       domain on ``scan_clk`` in shift
 
 The twelve runs take about 5 s together in Verilator.
+
+The test mode part of ``window`` checks only what the clocking promises,
+because the specification keeps no functional state through shift. The
+functional edges that pass while the OCC switches into shift are shift edges
+for the stitched flip-flops. In the run on the final netlist of route-2 two
+core edges and two adc edges pass with ``scan_en`` high. At those edges 1,248
+core and 923 adc flip-flop loads take a scan input that differs from the
+functional next state. One of them moves the receive window from the body of
+the running symbol to idle (``u_rx_window.phase`` from 2 to 0), so the outputs
+fall to zero in capture and stay there after test mode. The run therefore
+expects:
+
+* at least five output changes in the six cycles after ``test_mode`` rises
+  (state is still functional there)
+* no output change and no ``cfg_ack`` in shift with ``scan_clk`` stopped
+* at most two output changes in capture, because the outputs are core
+  registers and capture gives two pulses, whose values depend on the shifted
+  state
+* every domain reset after capture and again after the shift with
+  ``scan_clk`` running, followed each time by a start and one symbol compared
+  with the model
+
+A register read issued in shift is not judged after capture, because its answer
+comes from core state that shift replaced. The resets cut it if it is still
+open. The exact count of two capture pulses is checked by
+``scripts/occ_sim.py``.
 
 Figures from the bench, commit 97aa72e, ``signoff run --only
 lock,design,bench,mutants``:
@@ -87,23 +114,29 @@ Coverage and mutants
 --------------------
 
 Coverage over all runs is 99.1% of lines and 98.4% of branches, with no
-exclusion. The mutant check catches 29 of 30 drawn mutants and 19 of 20 in
-control logic at the default seed, and 28 of 30 and 20 of 20 at seed 2. The
-survivors that no test at the pins can catch are listed here.
+exclusion. ``signoff run --only bench,mutants`` catches 29 of 30 drawn
+mutants and 19 of 20 in control logic at the default seed, and 28 of 30 and 20
+of 20 with ``--seed 2``. The survivors that no test at the pins can catch are
+listed here.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no pin-level test sees it
-   * - ``scan_port``: the shift enable inverted at one AND gate (seed 1 gate
-       5, seed 2 gate 3)
+   * - ``scan_port``: the shift enable inverted at gate 5 (default seed) or
+       stuck at 1 at gate 3 (seed 2)
      - the RTL feeds each gate from a tie-low placeholder, so ``scan_out`` is
        zero either way. The stitched netlist is covered by the scan shift
        simulation.
-   * - ``search``: the clock gate's enable stuck at 1
-     - the extra clocking happens while the search is idle and changes only
-       power.
+   * - ``search``: the clock gate's enable stuck at 1 (default seed)
+     - the extra edges while the search is idle load only the read address,
+       history word and sign pipelines with no valid error, and the wait
+       before a sweep's first window flushes them, so only power changes.
+       signoff's proof does not finish in its time limit. A check that the
+       gated clock stops while the search is idle would have to look inside
+       the design, which the bench rules exclude, and the mutant runs
+       simulate a flattened netlist that such a check could not reach.
    * - ``hb_decim``: one history register loses its reset (seed 2)
      - with the clock running through the specified eight-cycle reset, the
        register loads the zero of its reset neighbour, so no legal stimulus
@@ -119,12 +152,12 @@ Own scripts
      - Checks
      - Status
    * - ``scripts/occ_sim.py``
-     - both OCCs through every mode change, phase swept in 95 steps over a
-       period: exactly two functional pulses per capture, no phase under 45%
-     - passes on RTL. At gate level, cut to the cells that feed the OCC
-       outputs, with back-annotated delays, 377 phase steps of 25 ps: fails on
-       route-1 (the unbuffered ``scan_en`` reached the adc OCC 70 ns late),
-       passes at slow and fast on route-2
+     - both OCCs through every mode change and both ``test_mode`` edges, phase
+       swept over a period: exactly two full-width pulses per capture, no
+       phase under 45%, no glitch
+     - passes on RTL and on route-2 at slow and fast (see OCC pulses below).
+       Failed on route-1, where the unbuffered ``scan_en`` reached the adc OCC
+       70 ns late
    * - ``scripts/xprop_sim.py``
      - four-state start, no control output unknown after reset
      - passes on RTL and on the placed netlist without delays
@@ -146,3 +179,144 @@ Own scripts
      - runs in CI on the placed database
 
 Each script was seen to fail on its bad input under ``tests/cases/``.
+
+OCC pulses
+~~~~~~~~~~
+
+``scripts/occ_sim.py`` runs the testbench in ``tests/occ/`` in Icarus, on the
+RTL and on the fan-in cone of the two OCC outputs cut from the final netlist
+(117 cells). The cone keeps the block's instance names and takes its cell and
+wire delays from the SDF that ``scripts/write_sdf.tcl`` writes with the
+extracted SPEF. A monitor on each OCC output sorts every pulse
+into functional, scan or glitch (a pulse that follows no source edge within
+2 ns) and measures every high and low phase.
+
+Each sweep step makes every mode change at one phase after a ``clk_core``
+edge. With ``adc_clk`` 0.37 of a period behind, both OCCs see the whole
+period. One step holds these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode change
+     - Per step
+     - Expected at the OCC output
+   * - ``test_mode`` rise, ``scan_en`` low
+     - 3
+     - functional pulses go on, within one of the source edges
+   * - func to shift
+     - 3
+     - at most three functional pulses, then exactly the scan pulses issued
+   * - shift to capture
+     - 2
+     - exactly two functional pulses and no scan pulse
+   * - capture to shift
+     - 1
+     - exactly the scan pulses issued
+   * - shift to func, both pins together
+     - 1
+     - no scan pulse, at most eight functional pulses missing
+   * - ``test_mode`` fall in capture
+     - 1
+     - as shift to func
+   * - ``test_mode`` fall in shift, ``scan_en`` high for ten more periods
+     - 1
+     - as shift to func
+
+The first shift edge comes two ``scan_clk`` periods after ``scan_en`` rises in
+one shift per step, as the tester protocol allows, and later by a swept amount
+in the other three. ``scan_en`` rises exactly four periods after ``test_mode``
+in two of the three entries. A ``test_mode`` rise with ``scan_en`` already
+high is outside the protocol and is not simulated.
+
+Every high and low phase must be at least 45% of the period of the clock it
+follows. A low phase between two scan pulses is held to the 40 ns of
+``scan_clk``, every other phase to the functional period. A pulse is counted
+in the mode it rises in, and a phase is measured in the mode it ends in, so a
+phase cut short by a mode change is charged to that change. The script prints
+a line per capture with the pulse count and narrowest pulse of each OCC, a
+table of the narrowest pulse and low phase per mode change and OCC, and a
+summary line. It fails on a capture without exactly two full-width pulses, a
+phase under 45%, a glitch or unknown level, and on any mode change with fewer
+records than the sweep should give, such as after a time-out.
+
+The SDF is written under the func constraints. The shift constraints disable
+the functional arc of the output multiplexer, and OpenSTA then writes that arc
+as zero, while the scan path delays come out the same under both. Icarus does
+not apply the SDF timing checks, and setup and hold at the OCC flops are left
+to static timing.
+
+Results of ``make check-occ`` on the database and SPEF of route-2 (one SPEF for
+both corners). The RTL run takes about 1 s and each gate-level corner about
+2 s after the SDF is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, core / adc
+     - RTL
+     - Route-2 slow
+     - Route-2 fast
+   * - phase steps
+     - 95 of 99 ps
+     - 377 of 25 ps
+     - 377 of 25 ps
+   * - mode changes per OCC
+     - 1,140
+     - 4,524
+     - 4,524
+   * - captures with exactly two pulses on both OCCs
+     - 190 of 190
+     - 754 of 754
+     - 754 of 754
+   * - narrowest functional pulse (ns)
+     - 4.717 / 4.717
+     - 4.734 / 4.726
+     - 4.716 / 4.727
+   * - narrowest scan pulse (ns)
+     - 20.000 / 20.000
+     - 20.006 / 20.014
+     - 19.988 / 20.007
+   * - narrowest low phase (ns)
+     - 4.717 / 4.717
+     - 4.700 / 4.708
+     - 4.718 / 4.707
+   * - narrowest phase, share of its period
+     - 50.0%
+     - 49.8%
+     - 49.9%
+   * - glitches, misses, mode changes not evaluated
+     - 0
+     - 0
+     - 0
+
+In every mode change and capture the narrowest functional pulse is within
+1 ps of the one in steady functional mode before the first change. The small
+distortion is the clock path's own, and no mode change narrows a pulse.
+
+``make check-occ-bad`` passes only when each of these inputs fails with its
+own miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input in ``tests/cases/occ_sim/``
+     - Fault
+     - Fails with
+   * - ``occ_bad.sv``
+     - output select follows ``scan_en``
+     - glitches at func to shift and at ``test_mode`` fall in shift
+   * - ``occ_bad_capture.sv``
+     - no launch pulse
+     - one pulse in every capture
+   * - ``occ_bad_test_rise.sv``
+     - sequencer leaves functional mode on ``test_mode`` alone
+     - after ``test_mode`` rises, 2 pulses where 3 to 5 are expected and 4
+       where 11 to 13 are
+   * - ``occ_bad_test_fall.sv``
+     - shift ends only when ``scan_en`` falls
+     - 15 to 17 pulses where at least 22 are expected after ``test_mode``
+       falls in shift
+   * - ``out_mux_duty.sdf`` (RTL with this SDF)
+     - core OCC multiplexer 1.1 ns slower to fall than to rise
+     - core low phases of 3.617 ns (38.3%)

@@ -96,8 +96,8 @@ What stays open
 
 - One func setup endpoint (-0.030 ns) on the LMS step path into the
   coefficients, and two hold endpoints (-0.015 ns) at the history SRAM address
-  pins. Both are ECO material on this database, which this session did not
-  run.
+  pins. Both remained after the flow's ECO stage, which repaired them and then
+  routed every signal net again from fresh guides, moving them back.
 - Hold in shift: the flow repairs hold in func only, and in shift every domain
   runs on scan_clk. Hold repair with the shift SDC loaded is the next flow
   change.

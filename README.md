@@ -8,7 +8,7 @@ the port's own transmit signal with three clusters of three taps and an LMS
 tracker, ranks reflection delays with a sign-correlation search, folds the
 cyclic-extension head into the symbol tail and streams two 16-bit samples per
 cycle to the FFT block. It is one hardened block, `rxfe`, on IHP SG13G2 at
-105.984 MHz, with seven SRAMs, placed four times on the chip.
+105.984 MHz, with six SRAMs, placed four times on the chip.
 
 ![rxfe layout](doc/layout.png)
 
