@@ -154,5 +154,5 @@ signoff: final
 	exit $$status
 
 own-checks: final
-	$(MAKE) check-scan check-occ check-xprop check-tm2 check-clock-tree check-floorplan \
+	$(MAKE) -k check-scan check-occ check-xprop check-tm2 check-clock-tree check-floorplan \
 	  FINAL_SPEF_SLOW=$(FLOW_BUILD)/final_slow.spef FINAL_SPEF_FAST=$(FLOW_BUILD)/final_fast.spef

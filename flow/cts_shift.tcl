@@ -76,9 +76,10 @@ dict for {domain entry} $scan_inputs {
     $iterm connect $net
     $input_net setDoNotTouch 1
     $net setDoNotTouch 1
-    $inst setDoNotTouch 1
     incr balance_count
+    # Supplies before the mark, because global_connect skips cells marked so.
     global_connect
+    $inst setDoNotTouch 1
     estimate_parasitics -placement
   }
 }

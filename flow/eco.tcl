@@ -36,10 +36,41 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -start_incremental
 if {$mode eq "func"} {
-  # Setup repair removes buffers that the first repair added, so the electrical repair runs again after it.
+  # SRAM CLOCK LEAD
+  # The tree leads each SRAM clock for its read path, and routing moved the rank memory's clock 0.64 ns
+  # ahead of the latest core register, over the skew limit of 0.6 ns that counts SRAM clock pins too. An
+  # SRAM clock pin more than 0.5 ns ahead of that register gets buffers at the pin, and hold repair below
+  # covers its inputs.
+  source [file dirname [info script]]/clock_report.tcl
+  set latest_register 0.0
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "direction == input && is_clock"] {
+    if {[string match u_occ_* [get_full_name $pin]]} continue
+    set arrival [clock_arrival $pin clk_core]
+    if {$arrival ne ""} { set latest_register [expr {max($latest_register, $arrival)}] }
+  }
+  set lead_count 0
+  foreach pin [get_pins -quiet -hierarchical {*.u_ram/A_CLK *.u_ram/B_CLK *.u_ram/CLK}] {
+    set arrival [clock_arrival $pin clk_core]
+    if {$arrival eq ""} continue
+    set stages [expr {min(4, int(ceil(($latest_register - 0.5 - $arrival) / 0.1)))}]
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [$iterm getNet]
+      set locked [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set inst [insert_cell sg13g2_buf_4 eco_sram_clock_$lead_count {*}[beside_pin $iterm] $net [list $iterm]]
+      $net setDoNotTouch $locked
+      [$iterm getNet] setSigType CLOCK
+      incr lead_count
+    }
+    if {$stages > 0} { puts [format "%s: %.3f ns against %.3f ns, %d buffers" [get_full_name $pin] $arrival $latest_register $stages] }
+  }
+  puts "SRAM clock buffers: $lead_count"
+
+  # Setup repair keeps the buffers of the electrical repair. A second electrical repair after it stopped on a
+  # net whose global route it could not rebuild (RSZ-0074).
   repair_design -cap_margin 20
-  repair_timing -setup -setup_margin 0.1 -max_passes 100
-  repair_design -cap_margin 20
+  repair_timing -setup -setup_margin 0.1 -max_passes 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.08
   pad_sram_hold eco 0.1
 } else {
@@ -47,10 +78,12 @@ if {$mode eq "func"} {
 }
 
 # LEGALIZATION
-# Old cells are locked, so only new and resized ones move.
+# Old cells keeping their master are locked, so only new and resized ones move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set inst_name [$inst getName]
+  if {[dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
