@@ -329,20 +329,25 @@ def clock_domain(inst):
 
 
 def next_in_chain(net, gate):
-    """The scan input that a chain net feeds, through any buffers that repair put on it."""
+    """The scan input that a chain net feeds, through the buffer trees that repair put on it."""
+    frontier = [net]
     for _ in range(16):
-        if net is None:
+        following = []
+        for net in frontier:
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if (pin == "SCD" or (pin == "D" and inst.getMaster().getName() == LOCKUP) or
+                        (inst.getName() == gate and pin == "A")):
+                    return iterm
+            for iterm in net.getITerms():
+                if iterm.isInputSignal() and PASS_THROUGH.fullmatch(iterm.getInst().getMaster().getName()):
+                    following.append(next(i for i in iterm.getInst().getITerms() if i.isOutputSignal()).getNet())
+        if not following:
             return None
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            pin = iterm.getMTerm().getName()
-            if (pin == "SCD" or (pin == "D" and inst.getMaster().getName() == LOCKUP) or
-                    (inst.getName() == gate and pin == "A")):
-                return iterm
-        buffers = [i for i in net.getITerms() if i.isInputSignal() and PASS_THROUGH.fullmatch(i.getInst().getMaster().getName())]
-        if len(buffers) != 1:
-            return None
-        net = next(i for i in buffers[0].getInst().getITerms() if i.isOutputSignal()).getNet()
+        frontier = following
     return None
 
 
