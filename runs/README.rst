@@ -74,3 +74,36 @@ corner. A dash means the stage was not reached.
      - 37,877
      - 664,910
      - `route 2 <route_2.rst>`_
+   * - lms-step
+     - 614fe38
+     - RTL, bench and model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `LMS step pipeline <lms_step_pipeline.rst>`_
+   * - route-3
+     - 3773b43
+     - GDS, whole sign-off
+     - +0.15 (flow), met at sign-off
+     - 0
+     - +0.04 (flow), met at sign-off
+     - 0
+     - 0
+     - 37,434
+     - 669,209
+     - `route 3 <route_3.rst>`_
+   * - route-4
+     - 82726a9
+     - GDS, whole sign-off
+     - +0.13 (flow)
+     - 0
+     - +0.08 (flow)
+     - 0
+     - 0
+     - 37,434
+     - 669,879
+     - `route 4 <route_4.rst>`_

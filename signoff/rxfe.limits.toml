@@ -94,3 +94,14 @@ max = 18
 [[goal]]
 figure = "bench_max_shortest_echo_samples"
 max = 24
+
+# Outline at RTL freeze: 56% starting utilization near 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 3391000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55

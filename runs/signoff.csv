@@ -1,0 +1,19 @@
+name,figure,value
+rxfe,bench_afe_to_fft_cycles,16
+rxfe,bench_cycles,24553
+rxfe,bench_fft_samples_per_cycle,2
+rxfe,bench_shortest_echo_samples,22
+rxfe,cell_area_um2,669878
+rxfe,core_area_um2,3.31002e+06
+rxfe,die_area_um2,3.39096e+06
+rxfe,die_aspect_ratio,1.49071
+rxfe,excepted_endpoints,14558
+rxfe,exceptions,32
+rxfe,hold_slack_ns,0.077556
+rxfe,max_delays_ns,9.4
+rxfe,period_ns,9.435
+rxfe,power_mw,80.8183
+rxfe,setup_slack_ns,0.126522
+rxfe,synth_cells,77306
+rxfe,timed_endpoints,29493
+rxfe,wire_length_um,2.27083e+06
