@@ -40,8 +40,9 @@ First review
        path opens, scan select through a latch transparent while
        ``scan_clk`` is low. Tester protocol in the specification. Clocks
        selected by case analysis on the multiplexer selects.
-     - ``check-occ-gate`` on route-2 at slow and fast, with back-annotated
-       delays and the phase of every mode change swept
+     - ``check-occ-gate`` on route-4 at slow and fast, with back-annotated
+       delays and the phase of every mode change swept (754 captures, none
+       missed, no phase under 49.9%)
    * - R3
      - A rank entry read as two words while an insertion shifts the list pairs
        one entry's delay with another's magnitude. Entries of an earlier sweep
@@ -96,7 +97,7 @@ First review
        outline derived again for the chosen count. At three clusters the core
        holds three per row with 85.84 um channels, so the head memory keeps
        the east end of the south row. A narrower core moves it into the band.
-     - floorplan of route-1 and route-2 (599,578 um2 of cells, 85.84 um
+     - floorplan of route-4 (597,371 um2 of cells, 56.05% at start, 85.84 um
        channels), floorplan check in CI
    * - R9
      - A stock clock tree from a north channel to the far read registers comes
@@ -105,7 +106,7 @@ First review
      - Core OCC at the mouth of the clock channel, scripted trunk and upper
        tree of large buffers to region taps, leaves by CTS. Per-segment budget
        of 2.3 ns before derate.
-     - ``check-clock-tree`` on route-2 (2.676 ns and 0.506 ns at most),
+     - ``check-clock-tree`` on route-4 (2.581 ns and 0.547 ns at most),
        ``trunk-estimate`` on the placed database
 
 Second review
@@ -164,3 +165,31 @@ Second review
        delay them.
      - ``cases`` (reflections at D = 100 and 103, one window, both ranked),
        ``search`` (four adjacent delays of the last window)
+
+Changes after freeze
+--------------------
+
+A change to the architecture after RTL freeze gets the same treatment: the
+failing case that forced it, and what covers the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The LMS update (shift by the step size, clamp, 18-bit add, saturation
+       and the broadcast to every cluster) takes 8.42 ns from Q to D in a
+       9.435 ns period and missed setup at slow by 0.030 ns on route-2, with
+       no clock skew to give.
+     - high
+     - The clamped step and the write target are registered, and the add,
+       saturation and write follow one cycle later. The update from error C
+       is written at the end of C + 3, and the model follows.
+     - ``lms``, ``workload`` (bit-exact against the model at the new lag),
+       model test of a register-port write at the edge of an LMS write,
+       setup at slow on route-3 and route-4

@@ -12,7 +12,8 @@ Hand-off views
 ``make views`` writes the hand-off views into ``build/views/`` from a finished
 run and checks them. ``FLOW_BUILD`` names the run's folder and ``VIEWS_DIR``
 the output, as in ``make views FLOW_BUILD=build/flow2 VIEWS_DIR=build/views-dev``.
-The figures in this note are from route-2.
+The figures in this note are from route-4, whose views were written by
+``make views`` from ``build/flow``.
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +60,9 @@ OpenROAD session of its own with only its corner loaded, because with several
 corners loaded the fast view gets the slow clock-to-output.
 
 The kit has one set of extraction rules, so every corner comes from one
-extraction. A run that scales the extracted capacitance by corner writes one
-SPEF per corner, and each is handed off under its corner's name. Route-2 has a
-single unscaled extraction, so its three SPEFs are the same file and its views
-carry no RC spread between the corners.
+extraction. Route-4 scales its capacitance by 1.12 at slow and 0.88 at fast,
+as sign-off does, and writes one SPEF per corner. Each is handed off under its
+corner's name, and the typical one is the extraction as it stands.
 
 Timing views
 ~~~~~~~~~~~~
@@ -75,7 +75,7 @@ undriven, because a driving cell would be counted into every arc from the
 clock. ``write_timing_model`` sets the block's derates and port budgets aside,
 so the arcs hold no OCV derate and the chip applies its own.
 
-.. list-table:: Clock tree path, earliest to latest register, rising edge (ns)
+.. list-table:: Clock tree path, earliest to latest register, rising edge, route-4 (ns)
    :header-rows: 1
 
    * - Clock
@@ -85,27 +85,28 @@ so the arcs hold no OCV derate and the chip applies its own.
      - Fast
    * - ``adc_clk``
      - func, capture
-     - 0.291 to 1.522
-     - 0.184 to 0.976
-     - 0.126 to 0.664
+     - 0.294 to 1.525
+     - 0.183 to 0.950
+     - 0.125 to 0.624
    * - ``clk_core``
      - func, capture
-     - 0.296 to 2.324
-     - 0.193 to 1.494
-     - 0.137 to 1.027
+     - 0.305 to 2.359
+     - 0.197 to 1.483
+     - 0.137 to 0.993
    * - ``clk_cfg``
      - func, capture
-     - 0.665 to 0.712
-     - 0.443 to 0.475
-     - 0.313 to 0.335
+     - 0.622 to 0.691
+     - 0.389 to 0.427
+     - 0.259 to 0.279
    * - ``scan_clk``
      - shift
-     - 1.059 to 2.470
-     - 0.687 to 1.584
-     - 0.484 to 1.093
+     - 1.845 to 2.366
+     - 1.191 to 1.486
+     - 0.822 to 0.999
 
 The earliest registers of ``adc_clk`` and ``clk_core`` are the OCC control
-flip-flops beside the clock pins, and the latest figure is the datapath.
+flip-flops beside the clock pins, and the latest figure is the datapath. In
+the shift views these two pins keep only the OCC control flip-flops.
 
 The chip times its own shift and capture, so both modes have views of their
 own:
@@ -140,7 +141,7 @@ shows each check failing on its bad input from ``tests/cases/``.
 
    * - Check
      - What it does
-     - Route-2
+     - Route-4
    * - ``check-views-gds``
      - no shape on TopMetal2 (``scripts/check_tm2.py``), and every SRAM cell
        placed and equal to the kit's layout on every layer
@@ -165,8 +166,8 @@ shows each check failing on its bad input from ``tests/cases/``.
 
 The merged GDS repeats the shapes of the sub-cells that the three SRAM kinds
 share, which is why the layers are compared after merging. The geometry is
-the kit's. In the SDC load 375 drivers have no parasitics, and none of them
-has a load: 164 dummy loads of the clock tree, 208 unused SRAM outputs and
+the kit's. In the SDC load 394 drivers have no parasitics, and none of them
+has a load: 183 dummy loads of the clock tree, 208 unused SRAM outputs and
 ``cfg_wdata[25]`` to ``cfg_wdata[27]``.
 
 Placement
@@ -232,7 +233,7 @@ for over 50 um. Any chip line that crosses the block runs beside its
 neighbours for the full 1,508 um height or 2,248 um width, so a chip strap
 wider than 5 um over the block needs 5 um to every TopMetal2 neighbour there,
 whether strap or signal wire. The block adds no shape to this (the TopMetal2
-check finds none on route-2), so the rule is checked on the chip's merged
+check finds none on route-4), so the rule is checked on the chip's merged
 layout.
 
 Power
@@ -244,10 +245,24 @@ block meets one of its own net every 75.6 um. The chip grid joins them from
 TopMetal2 with vias only. The SRAM array supply (``VDDARRAY!``) is joined to
 ``VDD`` inside the block.
 
-The specification allows a static drop of 3% per rail from the chip's supply
-to the cells, and the drops of the chip grid and of the block add. Route-2
-measures 0.13% (1.59 mV) inside the block from its TopMetal1 pins, so the chip
-grid may drop up to 2.87% down to those pins.
+The specification allows a static drop of 3% per rail (36 mV) from the chip's
+supply to the cells, and the drops of the chip grid and of the block add.
+Sign-off on route-4 feeds each rail with an ideal supply at the block's
+TopMetal1 pins and draws the power of the workload run (80.8 mW). What is left
+of the 3% is the chip grid's share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's worst drop from its pins
+     - Chip grid down to the pins, at most
+   * - ``VDD``
+     - 1.09 mV (0.09%)
+     - 34.91 mV (2.91%)
+   * - ``VSS``
+     - 0.95 mV (0.08%)
+     - 35.05 mV (2.92%)
 
 Clocks and resets
 -----------------
@@ -255,11 +270,60 @@ Clocks and resets
 * ``adc_clk`` and ``clk_core`` are 105.984 MHz, from the AFE and the chip clock
   generator. They share a reference, but the block treats them as
   asynchronous. ``clk_cfg`` is 20 MHz and ``scan_clk`` 25 MHz.
-* Each fast clock enters through its own OCC inside the block. The block's
-  insertion delay is in the timing views, so the chip tree balances against
-  the Liberty latency, not against the clock pins.
+* Each fast clock enters through its own OCC inside the block. In func the OCC
+  passes the functional clock, in shift ``scan_clk``, and in capture it cuts
+  exactly two pulses from the functional clock. ``adc_clk`` and ``clk_core``
+  must therefore keep running while ``test_mode`` is high, and the tester
+  follows the protocol under Test below.
+* The block's insertion delay is in the timing views as the clock tree path
+  of each clock pin. The chip's tree must take that as the pin's insertion
+  delay and balance against it, not against the clock pins, so that the
+  block's registers are clocked together with the chip's own.
 * Resets are asynchronous, active low, and synchronized inside. Their minimum
   lengths and effects are in the specification.
+
+The block's own clock tree check on route-4 gives the insertion from each
+clock pin to the register and SRAM clock pins behind the OCC. It times the
+extracted wires with the 5% late derate and with the ``sg13g2_buf_8`` driver
+at the pin, so its latest figures lie above those of the timing views. The
+limits are 2.7 ns of insertion and 0.6 ns of skew.
+
+.. list-table:: Clock insertion, earliest to latest sink, and skew, route-4 (ns)
+   :header-rows: 1
+
+   * - Domain
+     - Mode
+     - Slow
+     - Skew, slow
+     - Fast
+     - Skew, fast
+   * - core, 2,728 sinks
+     - func, capture
+     - 2.020 to 2.567
+     - 0.547
+     - 0.881 to 1.066
+     - 0.185
+   * - core
+     - shift
+     - 2.034 to 2.581
+     - 0.547
+     - 0.890 to 1.075
+     - 0.185
+   * - adc, 957 sinks
+     - func, capture
+     - 1.568 to 1.631
+     - 0.063
+     - 0.643 to 0.665
+     - 0.021
+   * - adc
+     - shift
+     - 2.338 to 2.401
+     - 0.063
+     - 0.975 to 0.996
+     - 0.021
+
+In shift the adc tree is delayed to meet the core's, because shift times the
+paths between the domains on one clock.
 
 Timing at the boundary
 ----------------------
@@ -289,18 +353,47 @@ Antennas
 --------
 
 Every signal pin of the abstract carries antenna areas on its own layer, taken
-from the route-2 netlist:
+from the route-4 netlist:
 
 * ``ANTENNAGATEAREA`` is the gate area of the cell inputs that the port's net
   reaches inside the block, summed from the cells' LEF.
 * ``ANTENNADIFFAREA`` is the diffusion of the cell that drives an output, plus
-  that of the block's antenna diodes on the net. 49 of the 128 inputs have
-  diodes.
+  that of the block's antenna diodes on the net.
 
-``cfg_wdata[25]`` to ``cfg_wdata[27]`` reach no cell and carry no value. The
+Every port but the clocks meets one buffer at its pin, so the values fall into
+a few groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - ``ANTENNAGATEAREA`` (um2)
+     - ``ANTENNADIFFAREA`` (um2)
+   * - ``adc_clk``, ``clk_core``
+     - 0.7124
+     - none
+   * - ``scan_clk``
+     - 1.8486
+     - none
+   * - ``clk_cfg``
+     - 0.2262
+     - 2.0154 (an antenna diode)
+   * - ``rst_core_n``
+     - 0.1807
+     - none
+   * - every other input
+     - 0.3146
+     - none
+   * - every output
+     - none
+     - 1.4136
+   * - ``cfg_wdata[25]`` to ``cfg_wdata[27]``
+     - none
+     - none
+
+The three unused ``cfg_wdata`` bits reach no cell and carry no value. The
 abstract gives no partial metal area, so the chip's check counts only the
-chip's wire from the pin. Ports that reach several cells now will meet one
-buffer each after the next run, and the values will change with the netlist.
+chip's wire from the pin.
 
 Test
 ----

@@ -456,66 +456,88 @@ Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each fast domain must have at most 2.7 ns of insertion delay from its source
-port and at most 0.6 ns of skew, in every mode, OCC included. A tree that clock
-tree synthesis builds alone from the north channel exceeds the limit (Design
-review, R9), so the upper core tree is placed by script:
+port and at most 0.6 ns of skew, in every mode, OCC included. SRAM clock pins
+count as sinks. A tree that clock tree synthesis builds alone from the north
+channel exceeds the limit (Design review, R9), so the upper core tree is placed
+by script:
 
 * The core OCC stands at the mouth of the west north channel, under the
-  ``clk_core`` and ``scan_clk`` pins. Its control flops hang on a small
-  buffered branch of their own, so the port drives only the functional gate
-  and that branch.
+  ``clk_core`` and ``scan_clk`` pins. ``clk_core`` drives only the OCC's
+  functional gate and a small buffered branch for its control flops.
+  ``scan_clk`` drives only the OCC's scan gate and one buffer that starts the
+  placed lines to the adc OCC and to the register port's clock multiplexer.
+  With a buffer ahead of the scan gate, as on route-2, shift was 0.16 ns later
+  than func.
 * A trunk of ``sg13g2_buf_16``, one about every 500 um, runs from the OCC to
   the die centre and on as two half-trunks.
-* Unit clock gates over more than 100 registers hang on the die centre, the
-  smaller ones on the half-trunk of their side. The other core registers go to
+* Unit clock gates over more than 100 registers hang on the die centre, each
+  behind a buffer of its own beside the gate. The other core registers go to
   eight region taps (four across, two high), each at the centroid of its
   sinks.
+* Every branch of a half-trunk starts with a driver of its own beside the
+  half-trunk's end, one for each region tap and one for each smaller unit
+  clock gate, which hangs on its driver directly. In route-2's tree the
+  half-trunk's end drove its taps and gates itself, over 0.4 pF in 0.46 ns.
 * Clock tree synthesis builds only the leaves below the taps and gates. Early
   branches then get buffers at their root until their earliest sink is within
   0.3 ns of the latest sink of the clock.
 * The adc OCC stands at the ``adc_clk`` pin with one tap for the whole domain.
-  ``scan_clk`` reaches it and the register port's clock multiplexer by placed
-  lines of buffers from the north channel.
 
-The route-2 column is the path to the latest core sink (a product register of
-cluster 2) in func at the slow corner, with extracted wires and the 5% late
-derate.
+In shift every domain runs on ``scan_clk`` and the paths between domains are
+timed. The register port's tree is only three levels deep and the adc tree is
+short, so the ``cts_shift`` stage adds buffers ahead of the scan inputs of the
+register port's clock multiplexer and of the adc OCC until each domain's mean
+arrival in shift is within 50 ps of the core's. Route-4 has seven on the
+register port and two on the adc OCC. They carry no clock in func.
+
+The route-4 column is the path to the latest core sink (a product register of
+cluster 2) in func at the slow corner, from a path report on the final
+database with the slow SPEF and the 5% late derate.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment, core domain, slow corner
      - Budget (ns)
-     - Route-2 (ns)
+     - Route-4 (ns)
    * - pin to OCC output, OCC gate and multiplexer
      - 0.6
-     - 0.44
+     - 0.484
    * - trunk to the die centre
      - 0.5
-     - 0.47
+     - 0.495
    * - upper tree to the gate or region tap, balance buffers included
      - 0.6
-     - 0.61
+     - 0.520 (three balance buffers)
    * - unit clock gate
      - 0.2
-     - 0.18
+     - 0.184
    * - leaf buffers
      - 0.4
-     - 0.81 (five levels)
+     - 0.884 (five levels)
    * - total (limit 2.7)
      - 2.3 before derate
-     - 2.51
+     - 2.567
 
-In shift ``scan_clk`` reaches the OCC output 0.16 ns later than ``clk_core``,
-so shift is the worst mode at 2.676 ns, 24 ps under the limit. Core skew is
-0.506 ns in every mode. The adc domain comes to 2.145 ns in shift with 0.076 ns
-of skew.
+The leaves take more than twice their budget, and the other segments stay
+within theirs. In shift ``scan_clk`` reaches the OCC output 0.014 ns later
+than ``clk_core``, so shift is the worst mode at 2.581 ns. Core skew is
+0.547 ns in every mode. The figures per domain, mode and corner are in the
+integration notes (Clocks and resets).
 
-SRAM clock pins are sinks of the same tree and must not arrive later than their
-read registers. The flow delays each SRAM clock until it leads its earliest read
-register by at most 100 ps, because the read path binds. On route-2 two arrive
-later, the history memory of cluster 1 by 0.100 ns and the head memory by
-0.022 ns, and both read paths still meet setup.
+SRAM clock pins are sinks of the same tree and should not arrive later than
+their read registers, because the read path binds. Clock tree synthesis
+delays each SRAM clock until it leads its earliest read register by at most
+100 ps. After routing an SRAM clock can run well ahead of the tree, and on
+route-3 the rank memory's clock led the latest core register by 0.64 ns, over
+the skew limit. The ECO's func round therefore gives an SRAM clock pin more
+than 0.5 ns ahead of the latest core register one buffer for each 0.1 ns
+beyond that, four at most, and its hold repair covers the memory's inputs.
+Route-4 took two buffers on the rank memory's clock and one on each port of
+the head memory. In the flow's final clock report three SRAM clocks arrive
+later than their earliest read register, the history memory of cluster 1 by
+0.090 ns, the rank memory by 0.160 ns and the head memory by 0.167 ns.
+Sign-off setup is met in every mode and corner with them.
 
 Resets
 ------
@@ -560,7 +582,10 @@ Floorplan
 
 The outline is sized for 56% utilization at the start and a 3:2 aspect. The
 netlist of route-1 and route-2 (three clusters, scan flops included) has
-599,578 um2 of standard cells, and the six SRAMs take 1,257,808 um2.
+599,578 um2 of standard cells, and the six SRAMs take 1,257,808 um2. The
+outline below is derived from it. The netlist of route-3 and route-4, with the
+LMS step registered, has 597,371 um2 and fills the same outline to 56.05% at
+the start.
 
 .. list-table::
    :header-rows: 1
@@ -652,5 +677,5 @@ The grid uses Metal1 rails, Metal5 straps (2.0 um on a 20.16 um pitch) over the
 SRAMs' Metal4 supply pins and TopMetal1 straps (2.2 um on a 75.6 um pitch) as
 the block's supply pins. Nothing is drawn on TopMetal2. Signals route on Metal1
 to TopMetal1. The static drop of 3% per rail is shared between the block and
-the chip grid, because their drops add. Route-2 measures 0.13% (1.59 mV)
-inside the block.
+the chip grid, because their drops add. The block's share as measured on
+route-4 is in the integration notes (Power).

@@ -89,10 +89,11 @@ expects:
 A register read issued in shift is not judged after capture, because its answer
 comes from core state that shift replaced. The resets cut it if it is still
 open. The exact count of two capture pulses is checked by
-``scripts/occ_sim.py``.
+``scripts/occ_sim.py``. At gate level ``window`` passes in the sign-off
+gatesim of route-3 and route-4.
 
-Figures from the bench, commit 97aa72e, ``signoff run --only
-lock,design,bench,mutants``:
+Figures from the bench in the whole ``signoff`` run of route-4, on the RTL of
+commit 614fe38:
 
 .. list-table::
    :header-rows: 1
@@ -155,28 +156,33 @@ Own scripts
      - both OCCs through every mode change and both ``test_mode`` edges, phase
        swept over a period: exactly two full-width pulses per capture, no
        phase under 45%, no glitch
-     - passes on RTL and on route-2 at slow and fast (see OCC pulses below).
+     - passes on RTL and on route-4 at slow and fast (see OCC pulses below).
        Failed on route-1, where the unbuffered ``scan_en`` reached the adc OCC
        70 ns late
    * - ``scripts/xprop_sim.py``
      - four-state start, no control output unknown after reset
-     - passes on RTL and on the placed netlist without delays
+     - passes on RTL and on the final netlist of route-4 without delays
    * - ``scripts/check_tm2.py``
      - no shape on TopMetal2, and the kit's TM2.bR rule
-     - passes on route-1 and route-2 (no TopMetal2 shape)
+     - passes on every routed run up to route-4 (no TopMetal2 shape)
    * - ``scripts/check_clock_tree.tcl``
      - insertion at most 2.7 ns and skew at most 0.6 ns per fast domain and
        mode, OCC included
-     - route-1 fails on core skew (0.655 ns), route-2 passes (2.676 ns,
-       0.506 ns at most)
+     - passes on route-4 in all three modes (2.581 ns and 0.547 ns at
+       most). Failed on core skew on route-1 (0.655 ns) and on route-3
+       (0.640 ns, with the rank memory's clock pin leading)
    * - ``scripts/scan_sim.py``
      - a marker and a random pattern through all eight chains, lengths
        against the stitch report, ``scan_out`` zero outside shift
-     - passes on the final netlists of route-1 and route-2
+     - passes on the final netlist of route-4: eight chains of 468 and 469
+       flops, 3,751 in all, every flop but the 26 of the OCCs
    * - ``scripts/check_floorplan.py``
      - utilization at start, rows, orientation, channels, pin sides,
-       keep-outs, layers
-     - runs in CI on the placed database
+       keep-outs, layers, scan chains
+     - runs in CI on the placed database, passes on route-4's. Its first run
+       there failed on a good input, because the chain tracer followed one
+       buffer per chain net and lost four chains behind the port and repair
+       buffers. It now follows every buffer branch
 
 Each script was seen to fail on its bad input under ``tests/cases/``.
 
@@ -185,11 +191,11 @@ OCC pulses
 
 ``scripts/occ_sim.py`` runs the testbench in ``tests/occ/`` in Icarus, on the
 RTL and on the fan-in cone of the two OCC outputs cut from the final netlist
-(117 cells). The cone keeps the block's instance names and takes its cell and
-wire delays from the SDF that ``scripts/write_sdf.tcl`` writes with the
-extracted SPEF. A monitor on each OCC output sorts every pulse
-into functional, scan or glitch (a pulse that follows no source edge within
-2 ns) and measures every high and low phase.
+(119 cells on route-4). The cone keeps the block's instance names and takes
+its cell and wire delays from the SDF that ``scripts/write_sdf.tcl`` writes
+with the run's SPEF of the corner. A monitor on each OCC output sorts every
+pulse into functional, scan or glitch (a pulse that follows no source edge
+within 2 ns) and measures every high and low phase.
 
 Each sweep step makes every mode change at one phase after a ``clk_core``
 edge. With ``adc_clk`` 0.37 of a period behind, both OCCs see the whole
@@ -246,17 +252,17 @@ as zero, while the scan path delays come out the same under both. Icarus does
 not apply the SDF timing checks, and setup and hold at the OCC flops are left
 to static timing.
 
-Results of ``make check-occ`` on the database and SPEF of route-2 (one SPEF for
-both corners). The RTL run takes about 1 s and each gate-level corner about
-2 s after the SDF is written.
+Results of ``make check-occ`` on route-4, as run by ``make own-checks`` with
+the run's database and its slow and fast SPEF. The RTL run takes about 1 s
+and each gate-level corner about 2 s after the SDF is written.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure, core / adc
      - RTL
-     - Route-2 slow
-     - Route-2 fast
+     - Route-4 slow
+     - Route-4 fast
    * - phase steps
      - 95 of 99 ps
      - 377 of 25 ps
@@ -271,28 +277,29 @@ both corners). The RTL run takes about 1 s and each gate-level corner about
      - 754 of 754
    * - narrowest functional pulse (ns)
      - 4.717 / 4.717
-     - 4.734 / 4.726
-     - 4.716 / 4.727
+     - 4.723 / 4.716
+     - 4.725 / 4.726
    * - narrowest scan pulse (ns)
      - 20.000 / 20.000
-     - 20.006 / 20.014
-     - 19.988 / 20.007
+     - 20.014 / 19.964
+     - 20.008 / 19.978
    * - narrowest low phase (ns)
      - 4.717 / 4.717
-     - 4.700 / 4.708
-     - 4.718 / 4.707
+     - 4.711 / 4.718
+     - 4.709 / 4.708
    * - narrowest phase, share of its period
      - 50.0%
-     - 49.8%
+     - 49.9%
      - 49.9%
    * - glitches, misses, mode changes not evaluated
      - 0
      - 0
      - 0
 
-In every mode change and capture the narrowest functional pulse is within
-1 ps of the one in steady functional mode before the first change. The small
-distortion is the clock path's own, and no mode change narrows a pulse.
+Over the sweep the narrowest pulse of a capture varies by 1 ps on each OCC
+and corner, and the narrowest functional low phase is the same in every kind
+of mode change that has one. The small distortion is the clock path's own,
+and no mode change narrows a pulse.
 
 ``make check-occ-bad`` passes only when each of these inputs fails with its
 own miss:

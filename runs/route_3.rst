@@ -78,7 +78,7 @@ Flow changes
 - SRAM outputs whose net spans over 80 um get a buffer at the pin, and SRAM
   inputs under 0.15 ns of hold slack after the tree get a delay cell.
 - ``cts_shift``: in shift, buffers ahead of the register port's and the adc
-  scan multiplexer inputs until their mean arrival meets the core's (8 and 1
+  scan multiplexer inputs until their mean arrival meets the core's (7 and 2
   here), then hold repair with the shift constraints (106 buffers).
 - ECO in two rounds, func and shift, each with incremental global routing and
   a full detailed route along the guides.
