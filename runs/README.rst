@@ -88,9 +88,9 @@ corner. A dash means the stage was not reached.
    * - route-3
      - 3773b43
      - GDS, whole sign-off
-     - +0.15 (flow), met at sign-off
+     - +0.147
      - 0
-     - +0.04 (flow), met at sign-off
+     - +0.038
      - 0
      - 0
      - 37,434
@@ -99,11 +99,22 @@ corner. A dash means the stage was not reached.
    * - route-4
      - 82726a9
      - GDS, whole sign-off
-     - +0.13 (flow)
+     - +0.127
      - 0
-     - +0.08 (flow)
+     - +0.078
      - 0
      - 0
      - 37,434
      - 669,879
+     - `route 4 <route_4.rst>`_
+   * - release-1.0
+     - 673e2f7 (flow 82726a9)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.127
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 37,434
+     - 669,878
      - `route 4 <route_4.rst>`_

@@ -94,13 +94,13 @@ Results
      - Route 3
    * - Setup WNS, func, slow (sign-off)
      - -0.030 ns
-     - met
+     - +0.147 ns
    * - Hold WNS, func, fast (sign-off)
      - -0.015 ns
-     - met
+     - +0.038 ns
    * - Hold WNS, shift (sign-off)
      - -0.654 ns
-     - met
+     - +0.038 ns (fast), +0.139 ns (slow)
    * - Flow's own setup and hold, func, on the final database
      - not comparable
      - +0.15 ns and +0.04 ns

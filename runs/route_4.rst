@@ -102,6 +102,31 @@ eight chains, the OCC simulation at gate level with delays at slow and fast
 TopMetal2 check, the clock-tree check in func, shift and capture, and the
 floorplan check after its chain tracer was taught to follow buffer trees.
 
-A whole ``make signoff`` from a clean checkout of commit 82726a9 rebuilt the
-same netlist and layout (the final netlists and DEF files are identical), so
-the release run takes its figures from this one.
+Release run
+-----------
+
+A clean checkout of commit 82726a9 in a folder of its own was built from
+synthesis to GDS with ``make final``. Its final netlist and DEF are identical
+to route-4's. The checkout was then brought to commit 673e2f7, which adds the
+sign-off record and documents and changes no input of a flow stage, so make
+redid no stage, and ``make signoff`` ran the sign-off, the own checks and the
+views there:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2026 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rxfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN SIM PASS
+   OCC SIM PASS: 754 captures (0 missed), 7 kinds of mode change at 377 phases ...
+   XPROP SIM PASS
+   TM2 CHECK PASS
+   CLOCK TREE CHECK PASS
+   FLOORPLAN CHECK PASSED
+   GDS MACRO CHECK PASS
+   PLACE FOUR PASS
+   SDC LOAD PASS: rxfe_capture.sdc on rxfe.v and rxfe_slow.spef
+
+This is release 1.0. Not checked: the SRAM macros inside (the kit's black
+boxes in DRC and LVS), density, and the antenna rule on the chip's own wires
+to the block's pins, which the abstract leaves to the chip.

@@ -12,42 +12,55 @@ cycle to the FFT block. It is one hardened block, `rxfe`, on IHP SG13G2 at
 
 ![rxfe layout](doc/layout.png)
 
-*Routed layout, run route-2 (flow scripts of commit 5dc1393 on the netlist
-synthesized from the RTL of commit 78f9a41). History memories of clusters 0
-and 1 and of the search stand along the north edge, cluster 2's and the
-extension head memory along the south edge, the rank memory lies in the band.*
+*Routed layout of route-4 (RTL of commit 614fe38, flow of commit 82726a9).
+History memories of clusters 0 and 1 and of the search stand along the north
+edge, cluster 2's and the extension head memory along the south edge, the rank
+memory lies in the band.*
 
-**Status: not signed off.** The whole `signoff` run on route-2 ended in SIGNOFF
-FAIL; with the pending list as it now stands, every remaining miss is listed.
-DRC, LVS, IR drop, equivalence, crossings, bench, coverage and mutants pass.
-Func and capture miss setup by 0.030 ns on one endpoint and hold by 0.015 ns on
-two, and shift misses hold by up to 0.654 ns. Every open item stands in
-`signoff/pending` with its figure; the run records are `runs/route_1.rst` and
-`runs/route_2.rst`.
+**Status: signed off, release 1.0.** A clean checkout of commit 82726a9
+was built from synthesis to GDS with `make final`, brought to commit 673e2f7
+(sign-off record and documents only, no input of a flow stage changed), and
+`make signoff` there ended in SIGNOFF PASS for `rxfe` (30 checks passed, 4 not
+applicable), with the project's own checks and the hand-off views passing on
+the same database. Its netlist and layout are identical to route-4's, whose
+record (route 4 in `runs/`) holds the reports. Still open, with their reasons
+in the records:
+
+- The ECO routes every signal wire again along its guides, not only the nets
+  it touched, because the detailed router refuses its own stubs to the
+  off-grid SRAM and port pins on an incremental run (route 3 in `runs/`).
+- The core clock insertion of 2.581 ns (shift, slow) meets the 2.7 ns limit
+  but misses our aim of 2.5 ns.
+- One control mutant survives (the search's clock-gate enable stuck at 1),
+  because nothing at the pins depends on it (verification notes).
 
 ## Targets
 
-Measured on route-2 by `signoff run signoff/rxfe.toml -D flow=build/flow2` and
-the project's own scripts, unless the row says otherwise.
+Measured on route-4 by `signoff run signoff/rxfe.toml` and the project's own
+checks (`make own-checks`). Setup is at the slow corner (1.08 V, 125 C) with
+5% OCV, hold at the corner where it is worst.
 
 | Target | Limit | Measured | |
 | --- | --- | --- | --- |
-| Setup, func and capture, slow with 5% OCV | >= 0 | -0.030 ns, one endpoint | open |
-| Hold, func and capture, every corner | >= 0 | -0.015 ns (fast), two endpoints | open |
-| Setup, shift | >= 0 | +3.123 ns | met |
-| Hold, shift | >= 0 | -0.654 ns (slow), output hold -0.503 ns | open |
-| Core clock insertion, every mode, OCC included | <= 2.7 ns | 2.676 ns (shift, slow) | met |
-| Core clock skew | <= 0.6 ns | 0.506 ns | met |
-| ADC clock insertion and skew | 2.7 / 0.6 ns | 2.145 / 0.076 ns (shift, slow) | met |
-| Static IR drop per rail | <= 3% | 0.13% (1.59 mV) | met |
-| Outline near 3:2, 56% at start | 56% | 2248.32 x 1508.22 um die, 56.11% | met |
+| Setup, func and capture, slow, 5% OCV, 0.3 ns uncertainty | >= 0 | +0.127 ns | met |
+| Setup, shift (1.5 ns uncertainty) | >= 0 | +3.233 ns | met |
+| Hold, every mode, fast (50 ps uncertainty) | >= 0 | +0.079 ns func and capture, +0.078 ns shift | met |
+| Core clock insertion, every mode, OCC included, slow | <= 2.7 ns | 2.567 ns func and capture, 2.581 ns shift | met |
+| Core clock skew, SRAM clock pins included | <= 0.6 ns | 0.547 ns (slow), 0.185 ns (fast) | met |
+| ADC clock insertion and skew | 2.7 / 0.6 ns | 2.401 / 0.063 ns (shift, slow) | met |
+| AFE bus, 1.2 to 5.2 ns after `adc_clk` at the pin | met | within the setup and hold figures above | met |
+| Reference input delay 4.2 ns, FFT output delay 4.7 ns | met | within the setup and hold figures above | met |
+| Register port and scan, 40% of their periods | met | within the setup and hold figures above | met |
+| Static IR drop per rail | <= 3% | 0.09% VDD, 0.08% VSS | met |
+| Outline near 3:2, 56% at start | 1.45 to 1.55, <= 3,391,000 um2 | 2248.32 x 1508.22 um (1.491, 3,390,961 um2), 56.05% at start | met |
 | Layers Metal1 to TopMetal1, nothing on TopMetal2 | 0 shapes | 0 TopMetal2 shapes | met |
-| Output samples per cycle (bench) | >= 2.0 | 2.000 | met |
+| Slew, capacitance, fanout, a buffer at every switching port | 0 misses | 0 | met |
+| DRC, LVS, antennas | 0 | 0, clean, 0 | met |
+| Output samples per cycle (bench workload) | >= 2.0 | 2.000 | met |
 | AFE pin to output port (bench) | <= 18 cycles | 16 | met |
 | Shortest cancelled echo (bench) | <= 24 samples | 22 | met |
-| OCC: two full-width pulses per capture, none under 45% | pass | passes at gate level, slow and fast | met |
-| Slew, capacitance and fanout | 0 misses | one SRAM output at 66.5 fF, 123 ports unbuffered | open |
-| DRC, LVS, antennas | 0 | 0, clean, 0 | met |
+| OCC: two full-width pulses per capture, none under 45% at any mode change | pass | 754 captures at slow and at fast, narrowest phase 49.9% | met |
+| Power, workload activity, typical | none | 80.8 mW | |
 
 ## Building
 
@@ -57,19 +70,20 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command: model tests, `signoff --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the early sign-off |
+| `.ci/run` | the test command: model tests, `signoff --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the early sign-off; prints how many steps passed and failed |
 | `make final` | synthesis to GDS in `build/flow/`, each stage redone when its inputs' content changes |
-| `make signoff` | the whole flow, the `signoff` command and the project's own checks |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views/` |
+| `make signoff` | the whole flow, the `signoff` command, the project's own checks and the hand-off views |
+| `make own-checks` | scan shift simulation, OCC simulation (RTL and gate level, slow and fast), four-state reset run, TopMetal2 spacing, clock insertion and skew per mode and corner, floorplan and scan targets |
+| `make views` | GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF and SDC in `build/views/`, with their checks |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with floorplan and clocking.
-- `doc/interface.rst`: ports and registers.
-- `doc/design_review.rst`: faults found in the plan and what covers them.
-- `doc/verification.rst`: model, bench runs, coverage, mutants, own checks.
-- `doc/integration.rst`: notes for the chip team.
-- `runs/`: the run table and a record of each run that decided something.
+The specification with its floorplan and clocking, the interface, the design
+review, the verification notes and the integration notes for the chip team are
+in `doc/`. `runs/` holds the run table and a record of each run that decided
+something.
 
-RTL freeze: the RTL of commit 29345cb (no change to `rtl/` since).
+RTL freeze was declared at commit 29345cb. One change followed, at commit
+614fe38: the LMS step is registered ahead of the coefficient add, because
+route-2 missed setup on that path (the LMS step pipeline record).
