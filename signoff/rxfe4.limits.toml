@@ -95,7 +95,11 @@ max = 18
 figure = "bench_max_shortest_echo_samples"
 max = 24
 
-# Outline near 3:2 (the area bound is added when the rxfe4 outline is frozen)
+# Outline at rxfe4 RTL freeze: 56% starting utilization near 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 4070000
+
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
