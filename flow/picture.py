@@ -11,6 +11,7 @@ parser.add_argument("layout")
 parser.add_argument("image")
 parser.add_argument("width", nargs="?", type=int, default=1600)
 parser.add_argument("--highlight", help="instance name prefix of cells drawn as markers, e.g. the cells of an ECO")
+parser.add_argument("--regions", help="CSV of placement regions (name,x1,y1,x2,y2 in um) drawn as outlines")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
@@ -73,6 +74,18 @@ with open(args.layout) as def_file:
             top.shapes(marked_layer).insert(db.Box(int(x), int(y), int(x) + width, int(y) + height).enlarged(grow, grow))
             marked += 1
 
+# REGIONS
+region_layer = layout.layer(db.LayerInfo(1002, 0))
+if args.regions:
+    with open(args.regions) as region_file:
+        for line in region_file:
+            fields = line.strip().split(",")
+            if fields[0] == "name":
+                continue
+            x1, y1, x2, y2 = (round(float(value) / layout.dbu) for value in fields[1:5])
+            top.shapes(region_layer).insert(db.Path([db.Point(x1, y1), db.Point(x2, y1), db.Point(x2, y2),
+                                                     db.Point(x1, y2), db.Point(x1, y1)], round(4 / layout.dbu)))
+
 # LAYERS
 # Fills are hollow except for the macro and marker layers, which are solid and drawn last.
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
@@ -80,7 +93,8 @@ layer = view.begin_layers()
 while not layer.at_end():
     layer.current().dither_pattern = 1
     layer.next()
-for source, name, fill in (("1000/0@1", "macros", 0xc8b89a), ("1001/0@1", "marked cells", 0xff00ff)):
+for source, name, fill in (("1000/0@1", "macros", 0xc8b89a), ("1001/0@1", "marked cells", 0xff00ff),
+                           ("1002/0@1", "regions", 0x0000ff)):
     props = lay.LayerPropertiesNode()
     props.source = source
     props.name = name

@@ -47,7 +47,8 @@ $(RXFE4_FLOW)/1_synth.v: $(RXFE4_FLOW)/synth.sum
 # The release's stage scripts, with the build folder, netlist and top set to rxfe4's. Floorplan and pins have
 # scripts of their own in flow/rxfe4.
 RXFE4_STAGE_ENV := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) NETLIST=$(abspath $(RXFE4_FLOW))/1_synth.v DESIGN_NAME=rxfe4 \
-  PORT_BUFFER_SCRIPT=flow/rxfe4/port_buffers.tcl
+  PORT_BUFFER_SCRIPT=flow/rxfe4/port_buffers.tcl GPLACE_TIMING_DRIVEN=0 \
+  PLACE_REPAIR_SCRIPT=flow/rxfe4/rebuffer_chains.tcl
 
 .PHONY: rxfe4-scan rxfe4-floorplan rxfe4-pdn rxfe4-gplace rxfe4-scan-stitch rxfe4-place
 rxfe4-scan: $(RXFE4_FLOW)/scan.odb
@@ -70,7 +71,7 @@ $(eval $(call rxfe4_stage,floorplan,flow/rxfe4/floorplan.tcl,$(RXFE4_FLOW)/scan.
 $(eval $(call rxfe4_stage,pdn,flow/pdn.tcl,$(RXFE4_FLOW)/floorplan.odb))
 $(eval $(call rxfe4_stage,gplace,flow/gplace.tcl,$(RXFE4_FLOW)/pdn.odb $(SDC_FILES)))
 $(eval $(call rxfe4_stage,scan_stitch,flow/scan_stitch.tcl,$(RXFE4_FLOW)/gplace.odb))
-$(eval $(call rxfe4_stage,place,flow/place.tcl,$(RXFE4_FLOW)/scan_stitch.odb flow/rxfe4/port_buffers.tcl $(SDC_FILES)))
+$(eval $(call rxfe4_stage,place,flow/place.tcl,$(RXFE4_FLOW)/scan_stitch.odb flow/rxfe4/port_buffers.tcl flow/rxfe4/rebuffer_chains.tcl $(SDC_FILES)))
 
 # PLACEMENT TIMING
 # Slack in every mode on the placed database, with ideal clocks, and the worst paths in the reports folder.
@@ -86,7 +87,7 @@ rxfe4-place-timing: $(RXFE4_FLOW)/place.odb
 .PHONY: rxfe4-place-picture
 rxfe4-place-picture: $(RXFE4_FLOW)/place.png
 $(RXFE4_FLOW)/place.png: $(RXFE4_FLOW)/place.odb flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(RXFE4_FLOW)/place.def $@
+	$(PYTHON_EXE) flow/picture.py $(RXFE4_FLOW)/place.def $@ --regions $(RXFE4_FLOW)/reports/regions.csv
 
 # GLOBAL ROUTE TRIAL
 # Global route on the placed database, kept out of the main chain, and the congestion of the channels between
