@@ -67,6 +67,25 @@ rxfe4-check-xprop-bad: $(RXFE4_SRC)/patched
 rxfe4-check-clock-tree-bad: $(RXFE4_FLOW)/place.odb
 	$(MAKE) check-clock-tree-bad $(RXFE4_CHECKS)
 
+# CLUSTER COUNT
+# The top is read as synthesis reads it, by slang with the kit's cells and macros from Liberty, and only the cluster
+# count is set here. Four clusters must elaborate, and three must stop on the top's own check.
+RXFE4_ELABORATE_DIR := $(RXFE4_BUILD)/elaborate
+rxfe4_elaborate = yosys -p 'read_liberty -lib $(LIB_FILES); read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs \
+  --ignore-assertions --top $(RXFE4_TOP) -G NUM_CLUSTERS=$(1) $(RXFE4_RTL_FILES)' > $(RXFE4_ELABORATE_DIR)/clusters_$(1).log 2>&1
+
+.PHONY: rxfe4-check-clusters rxfe4-check-clusters-bad
+rxfe4-check-clusters: $(RXFE4_SRC)/patched
+	@mkdir -p $(RXFE4_ELABORATE_DIR)
+	$(call rxfe4_elaborate,4) || { tail -20 $(RXFE4_ELABORATE_DIR)/clusters_4.log; exit 1; }
+	@grep "^Build succeeded" $(RXFE4_ELABORATE_DIR)/clusters_4.log
+
+rxfe4-check-clusters-bad: $(RXFE4_SRC)/patched
+	@mkdir -p $(RXFE4_ELABORATE_DIR)
+	! $(call rxfe4_elaborate,3)
+	grep -q 'error: $$fatal encountered: rxfe4 needs NUM_CLUSTERS = 4' $(RXFE4_ELABORATE_DIR)/clusters_3.log
+	@grep "error:\|^Build failed" $(RXFE4_ELABORATE_DIR)/clusters_3.log
+
 # RELEASE DEFS
 # rxfe4 shares the release flow scripts, so the final DEFs of release 1.0 and 1.1 are held to the checksums of
 # their signed-off runs.

@@ -147,7 +147,7 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command: model tests, `signoff --only lock,design,bench` on release 1.0, `--only lock,design,bench,mutants,coverage` on the patched design of release 1.1 and on `rxfe4`, the flow of both levels through global placement with its checks, and the early sign-off of each; the two levels run side by side and it prints how many steps passed and failed |
+| `.ci/run` | the test command: model tests, `signoff --only lock,design,bench` on release 1.0, `--only lock,design,bench,mutants,coverage` on the patched design of release 1.1 and on `rxfe4`, the `rxfe4` top elaborated with four clusters and refused with three, the flow of both levels through global placement with its checks, and the early sign-off of each; the two levels run side by side and it prints how many steps passed and failed |
 | `make final` | release 1.0: synthesis to GDS in `build/flow/`, each stage redone when its inputs' content changes |
 | `make eco-final` | release 1.1: the patched copy, its synthesis, the proven patch of the release 1.0 database, the route of the touched nets and the final views in `build/eco1/` |
 | `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO and `rxfe4`), the `signoff` command on `rxfe`, `rxfe-eco1` and `rxfe4`, the project's own checks on the ECO and `rxfe4` databases, the hand-off views, and the release final DEFs against their signed-off checksums |
