@@ -737,6 +737,9 @@ outline, floorplan, clock tree and sign-off configuration
 ``rxfe4``, so both blocks can sit in one chip library. ``rxfe`` stays as
 released.
 
+The top keeps the ``NUM_CLUSTERS`` parameter at 4. Its two pair sums take
+clusters 0 to 3 by index, so any other value stops elaboration with an error.
+
 What differs from ``rxfe``:
 
 * Four clusters and seven SRAMs. Cluster 3's registers and ``CL_EN[3]`` take
