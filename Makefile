@@ -35,13 +35,18 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# SUB-MAKES
+# Make runs every recipe line that names $(MAKE) even in a dry run (make -n). A line that also redirects output or
+# runs other commands calls make through SUB_MAKE instead, so a dry run prints it and writes nothing.
+SUB_MAKE = $(MAKE)
+
 # SYNTHESIS
 $(FLOW_BUILD)/synth.sum: $(VERILOG_FILES) flow/config.mk FORCE
 	$(hash_inputs)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.sum
 	rm -rf $(ORFS_WORK)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
+	$(SUB_MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
 	  NUM_CORES=8 $(abspath $(ORFS_NETLIST)) > $(FLOW_BUILD)/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
 	cp $(ORFS_NETLIST) $@
 	@grep -A3 "Chip area" $(ORFS_WORK)/reports/ihp-sg13g2/rxfe/base/synth_stat.txt
@@ -166,21 +171,21 @@ signoff:
 	  echo "$$name: $$result in $$(( $$(date +%s) - start )) s$${verdict:+, $$verdict}" | tee -a build/signoff/parts.txt; \
 	  [ $$result = passed ]; \
 	}; \
-	( part release-flow $(MAKE) final eco-final; \
+	( part release-flow $(SUB_MAKE) final eco-final; \
 	  part rxfe signoff run signoff/rxfe.toml -j 4 --out build/signoff/rxfe & release=$$!; \
 	  part rxfe-eco1 signoff run signoff/rxfe_eco1.toml -j 4 --out build/signoff/rxfe-eco1 & eco=$$!; \
 	  wait $$release; wait $$eco; \
-	  part eco-own-checks $(MAKE) -k eco-own-checks check-eco-patch check-eco-frozen-list; \
-	  part views $(MAKE) views ) & release_lane=$$!; \
-	( part rxfe4-flow $(MAKE) rxfe4-final; \
+	  part eco-own-checks $(SUB_MAKE) -k eco-own-checks check-eco-patch check-eco-frozen-list; \
+	  part views $(SUB_MAKE) views ) & release_lane=$$!; \
+	( part rxfe4-flow $(SUB_MAKE) rxfe4-final; \
 	  part rxfe4 signoff run signoff/rxfe4.toml -j 7 --out build/signoff/rxfe4; \
-	  part rxfe4-own-checks $(MAKE) rxfe4-own-checks ) & rxfe4_lane=$$!; \
+	  part rxfe4-own-checks $(SUB_MAKE) rxfe4-own-checks ) & rxfe4_lane=$$!; \
 	wait $$release_lane; wait $$rxfe4_lane; \
 	for name in release-flow rxfe rxfe-eco1 eco-own-checks views rxfe4-flow rxfe4 rxfe4-own-checks; do \
 	  echo "==== $$name"; cat build/signoff/$$name.log; \
 	done; \
 	echo "==== release DEFs"; \
-	part release-defs $(MAKE) check-release-defs; cat build/signoff/release-defs.log; \
+	part release-defs $(SUB_MAKE) check-release-defs; cat build/signoff/release-defs.log; \
 	echo "==== parts"; cat build/signoff/parts.txt; \
 	test "$$(grep -c ': passed in ' build/signoff/parts.txt)" -eq 9
 

@@ -32,7 +32,7 @@ $(ECO_BUILD)/synth.sum: $(ECO_RTL_FILES) flow/config.mk FORCE
 
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.sum
 	rm -rf $(ECO_BUILD)/orfs
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_BUILD)/orfs) \
+	$(SUB_MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_BUILD)/orfs) \
 	  RTL_FILES="$(ECO_RTL_FILES)" NUM_CORES=8 $(abspath $(ECO_NETLIST)) > $(ECO_BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
 	cp $(ECO_NETLIST) $@
@@ -124,7 +124,7 @@ eco-final: $(ECO_BUILD)/final.gds
 
 eco-own-checks: $(ECO_BUILD)/final.gds
 	@status=0; \
-	$(MAKE) -k check-scan check-occ-gate check-xprop-gate check-tm2 check-clock-tree $(ECO_CHECKS) || status=1; \
+	$(SUB_MAKE) -k check-scan check-occ-gate check-xprop-gate check-tm2 check-clock-tree $(ECO_CHECKS) || status=1; \
 	$(CHECKS_PYTHON) scripts/occ_sim.py --root $(ECO_SRC) --steps $(OCC_STEPS) --out $(ECO_BUILD)/checks/occ_rtl \
 	  > $(ECO_BUILD)/checks/occ_rtl.txt 2>&1 || status=1; tail -1 $(ECO_BUILD)/checks/occ_rtl.txt; \
 	$(CHECKS_PYTHON) scripts/xprop_sim.py --root $(ECO_SRC) --out $(ECO_BUILD)/checks/xprop_rtl || status=1; \

@@ -37,7 +37,7 @@ $(RXFE4_FLOW)/synth.sum: $(RXFE4_RTL_FILES) flow/config.mk rxfe4/config.mk FORCE
 
 $(RXFE4_FLOW)/1_synth.v: $(RXFE4_FLOW)/synth.sum
 	rm -rf $(RXFE4_FLOW)/orfs
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath rxfe4/config.mk) WORK_HOME=$(abspath $(RXFE4_FLOW)/orfs) \
+	$(SUB_MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath rxfe4/config.mk) WORK_HOME=$(abspath $(RXFE4_FLOW)/orfs) \
 	  RTL_FILES="$(RXFE4_RTL_FILES)" NUM_CORES=8 $(abspath $(RXFE4_NETLIST)) > $(RXFE4_FLOW)/synth.log 2>&1 \
 	  || { tail -20 $(RXFE4_FLOW)/synth.log; exit 1; }
 	cp $(RXFE4_NETLIST) $@
