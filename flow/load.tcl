@@ -24,10 +24,14 @@ proc read_physical {} {
 # 0.27 ns more setup slack than sign-off on the same routed database.
 set cap_scale {slow 1.12 fast 0.88 typ 1.0}
 
+# A design can bring its own layer and wire values in the platform file's format with LAYER_RC, and the
+# platform's are used without it.
 proc set_corner_rc {} {
   global platform_dir corners cap_scale
-  source $platform_dir/setRC.tcl
-  set file [open $platform_dir/setRC.tcl]
+  set rc_file $platform_dir/setRC.tcl
+  if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne ""} { set rc_file $::env(LAYER_RC) }
+  source $rc_file
+  set file [open $rc_file]
   set lines [split [read $file] \n]
   close $file
   foreach corner $corners {
