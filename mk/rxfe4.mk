@@ -49,6 +49,12 @@ $(RXFE4_FLOW)/1_synth.v: $(RXFE4_FLOW)/synth.sum
 RXFE4_STAGE_ENV := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) NETLIST=$(abspath $(RXFE4_FLOW))/1_synth.v DESIGN_NAME=rxfe4 \
   PORT_BUFFER_SCRIPT=flow/rxfe4/port_buffers.tcl
 
+# Layer and wire values of the wire estimate, fitted to rxfe4's own extraction (make rxfe4-layer-rc). The
+# stages from the placement timing on take them, and the stages up to placement and the release flow keep the
+# platform's.
+RXFE4_LAYER_RC ?= flow/rxfe4/layer_rc.tcl
+RXFE4_RC_ENV := LAYER_RC=$(abspath $(RXFE4_LAYER_RC))
+
 .PHONY: rxfe4-scan rxfe4-floorplan rxfe4-pdn rxfe4-gplace rxfe4-scan-stitch rxfe4-place
 rxfe4-scan: $(RXFE4_FLOW)/scan.odb
 rxfe4-floorplan: $(RXFE4_FLOW)/floorplan.odb
@@ -57,13 +63,13 @@ rxfe4-gplace: $(RXFE4_FLOW)/gplace.odb
 rxfe4-scan-stitch: $(RXFE4_FLOW)/scan_stitch.odb
 rxfe4-place: $(RXFE4_FLOW)/place.odb
 
-# $(1) stage, $(2) script, $(3) inputs besides the script and flow/load.tcl
+# $(1) stage, $(2) script, $(3) inputs besides the script and flow/load.tcl, $(4) environment
 define rxfe4_stage
 $(RXFE4_FLOW)/$(1).sum: $(2) $(3) flow/load.tcl FORCE
 	$$(hash_inputs)
 
 $(RXFE4_FLOW)/$(1).odb: $(RXFE4_FLOW)/$(1).sum
-	$(RXFE4_STAGE_ENV) $(OPENROAD) $(2) > $(RXFE4_FLOW)/$(1).log 2>&1 || { tail -20 $(RXFE4_FLOW)/$(1).log; exit 1; }
+	$(RXFE4_STAGE_ENV) $(4) $(OPENROAD) $(2) > $(RXFE4_FLOW)/$(1).log 2>&1 || { tail -20 $(RXFE4_FLOW)/$(1).log; exit 1; }
 endef
 $(eval $(call rxfe4_stage,scan,flow/scan.tcl,$(RXFE4_FLOW)/1_synth.v $(SDC_FILES)))
 $(eval $(call rxfe4_stage,floorplan,flow/rxfe4/floorplan.tcl,$(RXFE4_FLOW)/scan.odb flow/rxfe4/pins.tcl $(SDC_FILES)))
@@ -77,7 +83,7 @@ $(eval $(call rxfe4_stage,place,flow/place.tcl,$(RXFE4_FLOW)/scan_stitch.odb flo
 .PHONY: rxfe4-place-timing
 rxfe4-place-timing: $(RXFE4_FLOW)/place.odb
 	@for mode in $(MODES); do \
-	  FLOW_SDC=constraints/$$mode.sdc $(RXFE4_STAGE_ENV) $(OPENROAD) flow/rxfe4/place_timing.tcl \
+	  FLOW_SDC=constraints/$$mode.sdc $(RXFE4_STAGE_ENV) $(RXFE4_RC_ENV) $(OPENROAD) flow/rxfe4/place_timing.tcl \
 	    > $(RXFE4_FLOW)/place_timing_$$mode.log 2>&1 || { tail -20 $(RXFE4_FLOW)/place_timing_$$mode.log; exit 1; }; \
 	  grep "^PLACE TIMING" $(RXFE4_FLOW)/place_timing_$$mode.log; \
 	done
@@ -93,7 +99,7 @@ $(RXFE4_FLOW)/place.png: $(RXFE4_FLOW)/place.odb flow/picture.py
 # the history macros and the multiplier arrays as a table and a picture.
 .PHONY: rxfe4-groute-trial
 rxfe4-groute-trial: $(RXFE4_FLOW)/groute_trial.png
-$(eval $(call rxfe4_stage,groute_trial,flow/rxfe4/groute_trial.tcl,$(RXFE4_FLOW)/place.odb $(SDC_FILES)))
+$(eval $(call rxfe4_stage,groute_trial,flow/rxfe4/groute_trial.tcl,$(RXFE4_FLOW)/place.odb $(RXFE4_LAYER_RC) $(SDC_FILES),$(RXFE4_RC_ENV)))
 
 $(RXFE4_FLOW)/groute_trial.png: $(RXFE4_FLOW)/groute_trial.odb flow/rxfe4/congestion.py
 	@grep -A10 "Final congestion report" $(RXFE4_FLOW)/groute_trial.log

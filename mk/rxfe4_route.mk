@@ -2,7 +2,7 @@
 # The release's scripts with the build folder set to rxfe4's. The clock tree has scripts of its own for the
 # clock pins at the middle of the north edge, and route and ECO have copies whose antenna repair may add
 # diodes on the port and trunk nets.
-RXFE4_OPENROAD := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) DESIGN_NAME=rxfe4 $(OPENROAD)
+RXFE4_OPENROAD := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) DESIGN_NAME=rxfe4 $(RXFE4_RC_ENV) $(OPENROAD)
 RXFE4_ROUTE_STATUS ?= $(RXFE4_FLOW)/route_status.txt
 RXFE4_MODES := func shift capture
 
@@ -20,7 +20,7 @@ rxfe4-picture: $(RXFE4_FLOW)/final.png
 # $(1) stage, $(2) inputs, $(3) script, $(4) environment. Each stage adds a line with its figures from its
 # log to the status file.
 define rxfe4_route_stage
-$(RXFE4_FLOW)/$(1).sum: $(2) $(3) flow/load.tcl FORCE
+$(RXFE4_FLOW)/$(1).sum: $(2) $(3) flow/load.tcl $(RXFE4_LAYER_RC) FORCE
 	$$(hash_inputs)
 
 $(RXFE4_FLOW)/$(1).odb: $(RXFE4_FLOW)/$(1).sum
@@ -84,3 +84,39 @@ $(eval $(call rxfe4_measure,cts_shift,))
 $(eval $(call rxfe4_measure,droute,eco_in))
 $(eval $(call rxfe4_measure,eco,eco_shift_in))
 $(eval $(call rxfe4_measure,final,final))
+
+# LAYER VALUES
+# Layer, via and wire values of the wire estimate, fitted to the extraction of a routed database, and the
+# worst endpoints at global route against extraction. Both read the databases of the run in the flow folder as
+# they are and never build them.
+RXFE4_RC_RUN ?= rxfe4-route-1
+RXFE4_RC_DIR := $(RXFE4_FLOW)/layer_rc
+RXFE4_RC_MODE ?= func
+RXFE4_RC_LABEL ?= $(if $(RXFE4_LAYER_RC),$(notdir $(RXFE4_LAYER_RC)),platform values)
+RXFE4_RC_COMPARE = $(RXFE4_RC_DIR)/compare_$(RXFE4_RC_MODE)$(if $(RXFE4_LAYER_RC),,_platform).txt
+
+.PHONY: rxfe4-layer-rc rxfe4-rc-compare
+define rxfe4_rc_inputs
+@for file in $(1); do test -s $(RXFE4_FLOW)/$$file || { echo "missing $(RXFE4_FLOW)/$$file"; exit 1; }; done
+@mkdir -p $(RXFE4_RC_DIR)
+endef
+
+rxfe4-layer-rc:
+	$(call rxfe4_rc_inputs,route.odb droute.odb eco_in.spef)
+	for stage in droute route; do \
+	  RC_OUT=$(abspath $(RXFE4_RC_DIR)) RC_STAGE=$$stage FLOW_BUILD=$(abspath $(RXFE4_FLOW)) DESIGN_NAME=rxfe4 $(OPENROAD) flow/rxfe4/rc_lengths.tcl \
+	    > $(RXFE4_RC_DIR)/lengths_$$stage.log 2>&1 || { tail -20 $(RXFE4_RC_DIR)/lengths_$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/fit_layer_rc.py --routed $(RXFE4_RC_DIR)/routed_lengths.txt \
+	  --estimate $(RXFE4_RC_DIR)/estimate_wires.log --spef $(RXFE4_FLOW)/eco_in.spef \
+	  --platform $(PLATFORM_DIR)/setRC.tcl --load flow/load.tcl --run $(RXFE4_RC_RUN) --out flow/rxfe4/layer_rc.tcl
+
+rxfe4-rc-compare:
+	$(call rxfe4_rc_inputs,route.odb droute.odb eco_in_slow.spef eco_in_fast.spef)
+	RC_OUT=$(abspath $(RXFE4_RC_DIR))/route RC_STAGE=route RC_MODE=$(RXFE4_RC_MODE) $(RXFE4_OPENROAD) flow/rxfe4/rc_compare.tcl \
+	  > $(RXFE4_RC_DIR)/compare_route.log 2>&1 || { tail -20 $(RXFE4_RC_DIR)/compare_route.log; exit 1; }
+	RC_OUT=$(abspath $(RXFE4_RC_DIR))/droute RC_STAGE=droute RC_SPEF=eco_in RC_MODE=$(RXFE4_RC_MODE) $(RXFE4_OPENROAD) \
+	  flow/rxfe4/rc_compare.tcl > $(RXFE4_RC_DIR)/compare_droute.log 2>&1 || { tail -20 $(RXFE4_RC_DIR)/compare_droute.log; exit 1; }
+	$(PYTHON) scripts/rc_compare.py --estimate $(RXFE4_RC_DIR)/route --extracted $(RXFE4_RC_DIR)/droute \
+	  --label "$(RXFE4_RC_MODE), $(RXFE4_RC_LABEL)" > $(RXFE4_RC_COMPARE) || { cat $(RXFE4_RC_COMPARE); exit 1; }
+	@cat $(RXFE4_RC_COMPARE)
