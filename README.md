@@ -153,6 +153,8 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO and `rxfe4`), the `signoff` command on `rxfe`, `rxfe-eco1` and `rxfe4`, the project's own checks on the ECO and `rxfe4` databases, the hand-off views, and the release final DEFs against their signed-off checksums |
 | `make rxfe4-final` | `rxfe4`: the patched copy, its synthesis and the flow to GDS in `build/rxfe4/flow/` |
 | `make rxfe4-own-checks` | the own checks below on the `rxfe4` database |
+| `make rxfe4-layer-rc` | fits the wire estimate's layer and via values to the extraction of the `rxfe4` routed database and writes `flow/rxfe4/layer_rc.tcl` |
+| `make rxfe4-rc-compare` | the worst 20 endpoints of setup (slow) and hold (fast) at global route against extraction, on `route.odb` and `droute.odb`; `RXFE4_LAYER_RC=` gives the platform's values |
 | `make eco-own-checks` | the own checks below on the ECO database |
 | `make own-checks` | scan shift simulation, OCC simulation (RTL and gate level, slow and fast), four-state reset run, TopMetal2 spacing, clock insertion and skew per mode and corner, floorplan and scan targets |
 | `make views` | GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF and SDC of release 1.1 in `build/views/`, with their checks |
