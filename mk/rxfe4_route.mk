@@ -32,7 +32,7 @@ endef
 $(eval $(call rxfe4_route_stage,cts,$(RXFE4_FLOW)/place.odb flow/rxfe4/clock_trunk.tcl flow/clock_report.tcl $(SDC_FILES),flow/rxfe4/cts.tcl))
 $(eval $(call rxfe4_route_stage,cts_shift,$(RXFE4_FLOW)/cts.odb flow/clock_report.tcl $(SDC_FILES),flow/cts_shift.tcl))
 $(eval $(call rxfe4_route_stage,route,$(RXFE4_FLOW)/cts_shift.odb flow/rxfe4/antennas.tcl $(SDC_FILES),flow/rxfe4/route.tcl))
-$(eval $(call rxfe4_route_stage,droute,$(RXFE4_FLOW)/route.odb,flow/droute.tcl))
+$(eval $(call rxfe4_route_stage,droute,$(RXFE4_FLOW)/route.odb,flow/droute.tcl,DROUTE_DRC_STEP=1))
 
 # ECO ROUNDS
 # One round a mode: func on the routed database, then shift on the result.
