@@ -16,7 +16,7 @@ CLOCK_TREE_SPEF_FAST ?= $(FINAL_SPEF_FAST)
 PLACED_ODB ?= build/flow/place.odb
 
 .PHONY: check-occ check-occ-rtl check-occ-gate check-occ-bad check-xprop check-xprop-rtl check-xprop-gate \
-        check-xprop-bad check-tm2 check-tm2-bad check-clock-tree check-clock-tree-placed check-clock-tree-bad
+        check-xprop-bad check-tm2 check-tm2-bad check-route-violations-bad check-clock-tree check-clock-tree-placed check-clock-tree-bad
 
 # NETLIST AND DELAYS
 # Without a SPEF the wires are estimated from placement, so sign-off passes the extracted ones.
@@ -99,6 +99,17 @@ check-tm2-bad:
 	! $(CHECKS_PYTHON) scripts/check_tm2.py $(CHECKS_DIR)/tm2_bad.gds --allow-shapes > $(CHECKS_DIR)/tm2_bad.txt
 	test "$$(grep -c 'TM2.bR space 3.000 um' $(CHECKS_DIR)/tm2_bad.txt)" = 2
 	@cat $(CHECKS_DIR)/tm2_bad.txt
+
+# ROUTING VIOLATIONS
+# The case's iteration 1 report has a box line without its layer.
+check-route-violations-bad:
+	@mkdir -p $(CHECKS_DIR)
+	! $(CHECKS_PYTHON) scripts/route_violations.py tests/cases/route_violations/droute.log \
+	  tests/cases/route_violations/bad/droute_drc.rpt > $(CHECKS_DIR)/route_violations_bad.txt
+	grep -q "droute_drc.rpt-1.rpt:7: unparsed violation" $(CHECKS_DIR)/route_violations_bad.txt
+	$(CHECKS_PYTHON) scripts/route_violations.py tests/cases/route_violations/droute.log \
+	  tests/cases/route_violations/good/droute_drc.rpt --area rank=1559.54,1029.50,2364.02,1113.86
+	@cat $(CHECKS_DIR)/route_violations_bad.txt
 
 # CLOCK INSERTION AND SKEW
 define clock_tree_run
