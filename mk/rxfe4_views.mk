@@ -1,0 +1,53 @@
+# RXFE4: HAND-OFF VIEWS AND STRICT ANTENNA CHECK
+
+# STRICT ANTENNA DECK
+# The kit's deck takes a net as protected when a diode joins it on any layer, so a driver that only a higher
+# metal reaches also clears the lower layers, where the block's port nets and the chip's wires to them can
+# break the rule. The copy drops that flag and zeroes a layer's ratio only where a diode is joined at that
+# layer or below. It is made from the kit's deck at run time, and each substitution must take.
+RXFE4_ANTENNA := $(RXFE4_BUILD)/antenna
+KIT_DRC_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+
+.PHONY: rxfe4-antenna-strict rxfe4-antenna-strict-bad
+
+$(RXFE4_ANTENNA)/sources.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(RXFE4_FLOW)/final.gds > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RXFE4_ANTENNA)/strict.drc: $(KIT_DRC_DIR)/antenna.drc mk/rxfe4_views.mk
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DIR)'|" $< > $@.new
+	@for line in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' \
+	  "script_dir = '$(KIT_DRC_DIR)'"; do \
+	  test "$$(grep -cF "$$line" $@.new)" = 1 || { echo "strict deck: no single line with $$line"; exit 1; }; \
+	done
+	mv $@.new $@
+
+$(RXFE4_ANTENNA)/rxfe4.lyrdb: $(RXFE4_ANTENNA)/sources.sum $(RXFE4_ANTENNA)/strict.drc
+	@date +%s > $(RXFE4_ANTENNA)/start
+	rm -f $@
+	klayout -b -r $(RXFE4_ANTENNA)/strict.drc -rd input=$(abspath $(RXFE4_FLOW))/final.gds -rd topcell=rxfe4 \
+	  -rd report=$(abspath $@.tmp) -rd threads=$(ANTENNA_THREADS) > $(RXFE4_ANTENNA)/deck.log 2>&1 \
+	  || { tail -20 $(RXFE4_ANTENNA)/deck.log; exit 1; }
+	mv $@.tmp $@
+	@echo "strict antenna deck on rxfe4: $$(( $$(date +%s) - $$(cat $(RXFE4_ANTENNA)/start) )) s" | tee $(RXFE4_ANTENNA)/time.txt
+
+# A ratio may stand up to 1.1 times its rule's limit, 220 against the metal limit of 200.
+rxfe4-antenna-strict: $(RXFE4_ANTENNA)/rxfe4.lyrdb scripts/antenna_report.py
+	$(PYTHON) scripts/antenna_report.py $< --top rxfe4 --stand 1.1
+	@cat $(RXFE4_ANTENNA)/time.txt
+
+# One ratio of 230.8 on Metal2 and one of 207.7 that stands, then the same report cut short.
+rxfe4-antenna-strict-bad:
+	@mkdir -p $(RXFE4_ANTENNA)
+	! $(PYTHON) scripts/antenna_report.py tests/cases/antenna/over_220.lyrdb --top rxfe4 --stand 1.1 \
+	  > $(RXFE4_ANTENNA)/bad.txt 2>&1
+	grep -q "^ERROR Ant.b_Metal2 ratio 230.8 over 220" $(RXFE4_ANTENNA)/bad.txt
+	grep -q "^stands Ant.b_Metal2 ratio 207.7" $(RXFE4_ANTENNA)/bad.txt
+	head -c 3000 tests/cases/antenna/over_220.lyrdb > $(RXFE4_ANTENNA)/cut.lyrdb
+	! $(PYTHON) scripts/antenna_report.py $(RXFE4_ANTENNA)/cut.lyrdb --top rxfe4 --stand 1.1 > $(RXFE4_ANTENNA)/cut.txt 2>&1
+	grep -q "^ERROR cannot parse" $(RXFE4_ANTENNA)/cut.txt
+	@cat $(RXFE4_ANTENNA)/bad.txt $(RXFE4_ANTENNA)/cut.txt
