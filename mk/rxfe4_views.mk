@@ -1,5 +1,32 @@
 # RXFE4: HAND-OFF VIEWS AND STRICT ANTENNA CHECK
 
+# HAND-OFF VIEWS
+# The release's view rules and checks, on rxfe4's finished run and named after its top. As for the release, the
+# views hash the run instead of depending on its targets.
+RXFE4_VIEWS_DIR := $(RXFE4_BUILD)/views
+RXFE4_VIEW_LOGS := $(RXFE4_VIEWS_DIR)/logs
+RXFE4_VIEWS := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) VIEWS_DIR=$(RXFE4_VIEWS_DIR) DESIGN_NAME=rxfe4
+
+.PHONY: rxfe4-views rxfe4-check-views rxfe4-check-views-bad
+rxfe4-views:
+	$(MAKE) hand-off-views $(RXFE4_VIEWS)
+
+rxfe4-check-views:
+	$(MAKE) check-views $(RXFE4_VIEWS)
+
+# The release's bad inputs, the TopMetal2 case, and an abstract with clk_core moved 400 um west along the north
+# edge and scan_clk put on Metal2.
+rxfe4-check-views-bad:
+	$(MAKE) check-views-bad check-tm2-bad $(RXFE4_VIEWS) CHECKS_DIR=$(RXFE4_VIEW_LOGS)
+	python3 tests/cases/place_four/move_pin.py $(RXFE4_VIEWS_DIR)/rxfe4.lef $(RXFE4_VIEW_LOGS)/rxfe4_clock_moved.lef clk_core -400
+	python3 tests/cases/place_four/move_pin.py $(RXFE4_VIEW_LOGS)/rxfe4_clock_moved.lef $(RXFE4_VIEW_LOGS)/rxfe4_clocks_bad.lef \
+	  scan_clk 0 Metal2
+	! DESIGN_NAME=rxfe4 ABSTRACT=$(RXFE4_VIEW_LOGS)/rxfe4_clocks_bad.lef $(VIEWS_OPENROAD) scripts/place_four.tcl \
+	  > $(RXFE4_VIEW_LOGS)/place_four_clocks.log 2>&1
+	grep -q "port0/clk_core is 4[0-9][0-9]\.[0-9]* um from the middle of the north edge" $(RXFE4_VIEW_LOGS)/place_four_clocks.log
+	grep -q "port0/scan_clk is on Metal2, not TopMetal1" $(RXFE4_VIEW_LOGS)/place_four_clocks.log
+	@grep 'ERROR\|PLACE FOUR' $(RXFE4_VIEW_LOGS)/place_four_clocks.log
+
 # STRICT ANTENNA DECK
 # The kit's deck takes a net as protected when a diode joins it on any layer, so a driver that only a higher
 # metal reaches also clears the lower layers, where the block's port nets and the chip's wires to them can

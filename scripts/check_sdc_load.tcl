@@ -3,7 +3,7 @@ set errors {}
 
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
 read_verilog $::env(NETLIST)
-link_design rxfe
+link_design $::env(DESIGN_NAME)
 
 # STANDALONE
 # A written SDC must read without the project's files and procedures.

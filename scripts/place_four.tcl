@@ -6,9 +6,20 @@ set errors {}
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $::env(ABSTRACT)
-read_verilog [file dirname [info script]]/../tests/cases/place_four/chip.v
+
+# CHIP NETLIST
+# Four copies of the level's top, from the netlist of rxfe with the cell renamed.
+set design $::env(DESIGN_NAME)
+set file [open [file dirname [info script]]/../tests/cases/place_four/chip.v]
+set netlist [string map [list "rxfe " "$design "] [read $file]]
+close $file
+set file [file tempfile chip_netlist chip.v]
+puts -nonewline $file $netlist
+close $file
+read_verilog $chip_netlist
+file delete $chip_netlist
 link_design chip
-set master [[ord::get_db] findMaster rxfe]
+set master [[ord::get_db] findMaster $design]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 
@@ -91,7 +102,13 @@ set edges {
   {} north
 }
 set turned {R0 {} MY {west east east west} MX {north south south north} R180 {west east east west north south south north}}
+
+# rxfe4's core clock, reset and scan pins stand on TopMetal1 at the middle of the north edge, because the SRAM
+# under them obstructs Metal1 to Metal4.
+set centre_pins [dict get {rxfe {} rxfe4 {^(clk_core|rst_core_n|scan_clk|scan_en|test_mode|scan_in|scan_out)}} $design]
+set centre_reach 100.0        ;# um either side of the middle
 set pins 0
+set centred 0
 foreach inst $insts {
   if {[$inst getOrient] ni $orientations} continue
   set box [$inst getBBox]
@@ -109,6 +126,16 @@ foreach inst $insts {
       continue
     }
     set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    if {$centre_pins ne {} && [regexp $centre_pins $pin]} {
+      set offset [ord::dbu_to_microns [expr {abs(([$pin_box xMin] + [$pin_box xMax] - [$box xMin] - [$box xMax]) / 2)}]]
+      if {[$layer getName] ne "TopMetal1"} {
+        lappend errors "[$inst getName]/$pin is on [$layer getName], not TopMetal1"
+      } elseif {$offset > $centre_reach} {
+        lappend errors "[$inst getName]/$pin is [format %.2f $offset] um from the middle of the $edge edge"
+      } else {
+        incr centred
+      }
+    }
     set grid [$block findTrackGrid $layer]
     if {[$layer getDirection] eq "VERTICAL"} {
       set tracks [$grid getGridX]
@@ -124,6 +151,7 @@ foreach inst $insts {
   }
 }
 puts "$pins signal pins checked for their edges and tracks"
+if {$centre_pins ne {}} { puts "$centred pins on TopMetal1 within $centre_reach um of the middle of their edge" }
 
 # PIN ACCESS
 # The detailed router looks for access points only on pins with a net, so each signal pin gets one.
