@@ -14,7 +14,7 @@ def fail(message):
 
 
 def table(title, header, rows):
-    lines = [f".. list-table:: {title}" if title else ".. list-table::", "   :header-rows: 1", ""]
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header, *rows]:
         lines.append(f"   * - {row[0]}")
         lines += [f"     - {cell}" for cell in row[1:]]
@@ -71,6 +71,21 @@ def clock_paths(views, design, run):
                  ["Clock", "Views", "Slow", "Typical", "Fast"], rows)
 
 
+# PORT BUDGET REFERENCES
+# The register clock pin that each clock's port budgets count from, as write_sdc resolved it in each mode.
+def budget_references(views, design, run):
+    references = defaultdict(list)
+    for mode in ["func", "shift", "capture"]:
+        path = views / f"{design}_{mode}.sdc"
+        if not path.is_file():
+            fail(f"missing {path}")
+        found = re.findall(r"-clock \[get_clocks \{(\w+)\}\].*?-reference_pin \[get_pins \{(\S+)\}\]", path.read_text())
+        for clock, pin in sorted(set(found)):
+            references[(clock, pin)].append(mode)
+    rows = [[f"``{clock}``", ", ".join(modes), f"``{pin}``"] for (clock, pin), modes in sorted(references.items())]
+    return table(f"Register that the port budgets count from, {run}", ["Clock", "Modes", "Reference pin"], rows)
+
+
 # PINS AND ANTENNA AREAS
 def abstract_pins(views, design):
     path = views / f"{design}.lef"
@@ -98,7 +113,7 @@ def abstract_pins(views, design):
     return width, height, pins
 
 
-def pin_map(pins):
+def pin_map(pins, run):
     widths = bus_widths(pins)
     groups = defaultdict(list)
     for pin in pins:
@@ -110,19 +125,22 @@ def pin_map(pins):
                 continue
             axis = "y" if edge in ("west", "east") else "x"
             places = [pin[axis] for pin in members]
-            rows.append([edge, names((pin["name"] for pin in sorted(members, key=lambda pin: pin[axis])), widths), layer,
+            ordered = (pin["name"] for pin in sorted(members, key=lambda pin: pin[axis]))
+            rows.append([edge, names(ordered, widths), layer,
                          f"{axis} {min(places):,.0f} to {max(places):,.0f}"])
-    return table("", ["Edge", "Pins", "Layer", "Position (um)"], rows)
+    return table(f"Signal pins, R0, from the lower left corner, {run}",
+                 ["Edge", "Pins", "Layer", "Position (um)"], rows)
 
 
-def antenna_areas(pins):
+def antenna_areas(pins, run):
     widths = bus_widths(pins)
     groups = defaultdict(list)
     for pin in pins:
         groups[(pin["gate"], pin["diff"])].append(pin["name"])
     rows = [[names(members, widths), gate, diff] for (gate, diff), members in
             sorted(groups.items(), key=lambda item: (-len(item[1]), item[0]))]
-    return table("", ["Pins", "``ANTENNAGATEAREA`` (um2)", "``ANTENNADIFFAREA`` (um2)"], rows)
+    return table(f"Antenna areas of the abstract's pins, {run}",
+                 ["Pins", "``ANTENNAGATEAREA`` (um2)", "``ANTENNADIFFAREA`` (um2)"], rows)
 
 
 def main():
@@ -134,9 +152,10 @@ def main():
     views = Path(args.views)
     width, height, pins = abstract_pins(views, args.design)
     print(f"Outline {width:,.2f} x {height:,.2f} um, {len(pins)} signal pins, {args.run}\n")
-    print(pin_map(pins))
+    print(pin_map(pins, args.run))
     print(clock_paths(views, args.design, args.run))
-    print(antenna_areas(pins))
+    print(budget_references(views, args.design, args.run))
+    print(antenna_areas(pins, args.run))
 
 
 if __name__ == "__main__":
