@@ -430,3 +430,256 @@ chains of each copy. The tester protocol (setup of ``test_mode`` before
 ``scan_en``, the 80 ns capture window and the first shift edge two ``scan_clk`` periods
 after ``scan_en`` rises) is in the specification. In func the chip ties
 ``test_mode`` and ``scan_en`` low.
+
+Four-cluster derivative rxfe4
+-----------------------------
+
+``rxfe4`` is the four-cluster block for chips that need twelve taps. Its
+ports, port timing, registers and resets are those of ``rxfe`` with release
+1.1, apart from the items in the interface document (Four-cluster derivative
+rxfe4), and the chip places, supplies, clocks and tests it as above. This
+section lists what differs. The figures are from run rxfe4-route-1, the first
+full pass (run record rxfe4 route 1). ``rxfe4`` will be placed and routed
+again before its release, and the tables taken from the views are then printed
+anew from the new views by ``make rxfe4-view-figures``
+(``scripts/view_figures.py``). Each of them names its run in the title.
+
+Views
+~~~~~
+
+``make rxfe4-views`` writes the views of ``rxfe4`` from its finished run in
+``build/rxfe4/flow/`` into ``build/rxfe4/views/`` and checks them. The rules,
+scripts and checks are those of ``rxfe``. Every file, library and cell is
+named after the top, so both blocks can sit in one chip library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Library and cell
+   * - layout
+     - ``rxfe4.gds``
+     - top cell ``rxfe4``
+   * - abstract
+     - ``rxfe4.lef``
+     - macro ``rxfe4``
+   * - netlist
+     - ``rxfe4.v``
+     - module ``rxfe4``
+   * - parasitics
+     - ``rxfe4_slow.spef``, ``rxfe4_typ.spef``, ``rxfe4_fast.spef``
+     - design ``rxfe4``
+   * - timing
+     - ``rxfe4_func_slow.lib`` to ``rxfe4_capture_fast.lib``, one for each
+       mode and corner
+     - library ``rxfe4_func_slow`` and so on, cell ``rxfe4``
+   * - constraints
+     - ``rxfe4_func.sdc``, ``rxfe4_shift.sdc``, ``rxfe4_capture.sdc``
+     - design ``rxfe4``
+
+As for ``rxfe``, each Liberty file is written in a session with only its own
+corner loaded, and the clock ports are read undriven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - rxfe4-route-1
+   * - ``check-views-gds``
+     - passes. No TopMetal2 shape. 1024x32 placed 5 times, 512x32 and 64x64
+       once each, 34 layers compared, none differs
+   * - ``check-views-place``
+     - fails on the TopMetal1 pins (below). Copies at x 10.08 and 2,494.08 um
+       and y 11.34 and 1,685.88 um in a chip of 4,968.00 x 3,349.08 um. All
+       816 signal pins on their edges, the 84 TopMetal1 pins within 100 um of
+       the middle of the north edge (south in MX and R180), every pin with an
+       access point. The 21 TopMetal1 pins of each copy are off the chip's
+       TopMetal1 tracks
+   * - ``check-views-sdc``
+     - passes in all three modes, no warning
+
+``make rxfe4-check-views-bad`` shows each check failing on the bad inputs of
+``rxfe``, the TopMetal2 case of the own checks, and an abstract with
+``clk_core`` moved 400 um west and ``scan_clk`` put on Metal2.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 2,463.84 x 1,651.86 um. Its rows stop 10.08 um inside the west and
+east edges and 11.34 um inside the north and south edges, as in ``rxfe``, so
+the chip keeps its cells 10 um clear of the outline. The pin sides are those
+of ``rxfe``, and the orientations R0, MY, MX and R180 are allowed for the same
+reasons. The core clock, reset and scan pins have moved to the middle of the
+north edge.
+
+.. list-table:: Signal pins, R0, from the lower left corner, rxfe4-route-1
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+   * - west
+     - ``afe_data``, ``rst_adc_n``, ``adc_clk``
+     - Metal3
+     - y 784 to 825
+   * - south
+     - ``ref_data``, ``ref_sym``
+     - Metal2
+     - x 803 to 822
+   * - east
+     - ``fft_data``, ``fft_valid``, ``fft_sym``
+     - Metal3
+     - y 774 to 802
+   * - north
+     - ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_irq``, ``cfg_rdata``
+     - Metal2
+     - x 1,616 to 1,690
+   * - north
+     - ``scan_in``, ``test_mode``, ``scan_en``, ``scan_clk``, ``clk_core``, ``rst_core_n``, ``scan_out``
+     - TopMetal1
+     - x 1,176 to 1,292
+
+``clk_core``, ``scan_clk``, ``rst_core_n``, ``scan_en``, ``test_mode`` and the
+scan pins stand on TopMetal1, because they lie over the cluster 1 history
+memory, which obstructs Metal1 to Metal4. Each pin is 1.64 x 4.0 um, on every
+other TopMetal1 track of the block (1.46 + k x 2.28 um from the west edge) and
+at least 3.26 um clear of the supply straps. ``clk_core`` is 7.6 um east of the
+middle. The chip reaches these pins on TopMetal1 from outside the north edge
+(the south edge in MX and R180).
+
+Their x positions do not mirror onto the same track grid, because the width is
+1.44 um over a whole number of 2.28 um pitches. With the kit platform's
+TopMetal1 tracks (offset 1.46 um) and copies on the 0.48 um Metal2 grid, an R0
+or MX copy at a multiple of 9.12 um has every pin on a track, but an MY or
+R180 copy stays at least 0.04 um off. With the technology LEF's tracks (offset
+1.64 um), as the place-four check uses, no placement on the Metal2 grid puts
+them on track. The router found a planar access point on every one of them in
+all four copies. This is open for the rebuild and the chip team.
+
+Clocks
+~~~~~~
+
+``clk_core`` and ``scan_clk`` enter at the middle of the north edge, where the
+core OCC stands in the band right under the pins, and the core tree runs from
+there to the band's centre (specification, Four-cluster derivative rxfe4,
+Clocks). ``adc_clk`` enters at the west edge and ``clk_cfg`` with the register
+port, as in ``rxfe``. The chip's tree takes the clock tree path of the timing
+views as each clock pin's insertion.
+
+.. list-table:: Clock tree path, earliest to latest register, rising edge, rxfe4-route-1 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Views
+     - Slow
+     - Typical
+     - Fast
+   * - ``adc_clk``
+     - func
+     - 0.311 to 1.440
+     - 0.192 to 0.897
+     - 0.129 to 0.593
+   * - ``clk_core``
+     - func
+     - 0.278 to 2.263
+     - 0.175 to 1.423
+     - 0.121 to 0.946
+   * - ``clk_cfg``
+     - func
+     - 0.700 to 0.872
+     - 0.436 to 0.542
+     - 0.283 to 0.351
+   * - ``scan_clk``
+     - shift
+     - 1.702 to 2.290
+     - 1.089 to 1.433
+     - 0.752 to 0.964
+
+The earliest register of ``clk_core`` is an OCC control flip-flop under the
+pins. In the shift views ``adc_clk`` and ``clk_core`` keep only the OCC control
+flip-flops (0.278 to 0.314 ns at slow), and the earliest ``scan_clk`` sink is
+the clock pin of the cluster 0 history memory.
+
+Power
+~~~~~
+
+The grid is that of ``rxfe``: ``VDD`` and ``VSS`` on TopMetal1 straps 2.2 um
+wide and upright, alternating every 37.8 um, which are the supply pins, and
+nothing on TopMetal2. The chip grid joins them from TopMetal2 with vias only.
+
+Sign-off of rxfe4-route-1 draws 99.4 mW (workload run, typical corner) and
+gives a worst static drop of 0.09% of the supply from the block's pins. The
+chip grid may therefore drop at most 2.91% (34.9 mV) down to the pins.
+
+Timing at the boundary
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are those of ``rxfe`` (Timing at the boundary above). They
+count from the clock at a register near the mean insertion of the block's own
+tree, and ``write_sdc`` resolves that register into a reference pin. In
+``rxfe4`` these registers are others:
+
+.. list-table:: Register that the port budgets count from, rxfe4-route-1
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Reference pin
+   * - ``clk_cfg``
+     - func, capture
+     - ``u_cfg_if.core_addr[5]$_DFFE_PP_/CLK``
+   * - ``clk_core``
+     - func, capture
+     - ``gen_cluster[3].u_cluster.lane0_sum[4]$_DFF_PN0_/CLK``
+   * - ``scan_clk``
+     - shift
+     - ``u_hb_decim.even_history[79]$_DFF_PN0_/CLK``
+
+Antennas
+~~~~~~~~
+
+The abstract's antenna areas are taken from the netlist as for ``rxfe``. The
+TopMetal1 inputs drop about 410 um over the middle north memory, so the flow
+put antenna diodes on their nets (2.0154 um2 of diffusion each, four on
+``clk_core`` and ``scan_clk``).
+
+.. list-table:: Antenna areas of the abstract's pins, rxfe4-route-1
+   :header-rows: 1
+
+   * - Pins
+     - ``ANTENNAGATEAREA`` (um2)
+     - ``ANTENNADIFFAREA`` (um2)
+   * - ``afe_data``, ``cfg_addr``, ``cfg_req``, ``cfg_wdata[0]`` to ``cfg_wdata[24]``, ``cfg_wdata[28]`` to ``cfg_wdata[31]``, ``cfg_we``, ``ref_data``, ``ref_sym``, ``rst_adc_n``, ``rst_cfg_n``
+     - 0.3146
+     - none
+   * - ``cfg_ack``, ``cfg_irq``, ``cfg_rdata``, ``fft_data``, ``fft_sym``, ``fft_valid``, ``scan_out``
+     - none
+     - 1.4136
+   * - ``rst_core_n``, ``scan_en``, ``scan_in``, ``test_mode``
+     - 0.3146
+     - 2.0154
+   * - ``cfg_wdata[25]`` to ``cfg_wdata[27]``
+     - none
+     - none
+   * - ``clk_cfg``
+     - 0.2262
+     - 2.0154
+   * - ``clk_core``
+     - 0.7124
+     - 8.0616
+   * - ``adc_clk``
+     - 0.7124
+     - none
+   * - ``scan_clk``
+     - 1.8486
+     - 8.0616
+
+The stricter copy of the kit's antenna deck, which counts a diode only where
+it is joined at the layer being judged or below, runs on the block's GDS with
+``make rxfe4-antenna-strict`` and fails on a ratio over 1.1 times its rule's
+limit (220 for the metal ratio). On rxfe4-route-1 it found no item in
+665 s on four threads. The block's GDS holds only the block's wires, so the
+chip's own run of that deck on its merged layout is what covers the nets into
+the pins.

@@ -136,8 +136,12 @@ Still open for `rxfe4`:
   of the release clock, route and ECO scripts, which stay as they are so that
   the release databases rebuild byte for byte. They are to be shared once the
   `rxfe4` flow settles, with the release DEFs compared again.
-- Closure margins, the hand-off views of `rxfe4` and its release come in a
-  later job.
+- The hand-off views of `rxfe4` pass their checks except the TopMetal1 tracks
+  of the place-four check: the north-centre pins of a mirrored copy cannot
+  land on the same TopMetal1 track grid as those of an unmirrored one
+  (integration notes, Four-cluster derivative rxfe4). The stricter antenna
+  deck finds nothing on the block's GDS.
+- Closure margins and the release of `rxfe4` come in a later job.
 
 ## Building
 
@@ -156,6 +160,8 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make eco-own-checks` | the own checks below on the ECO database |
 | `make own-checks` | scan shift simulation, OCC simulation (RTL and gate level, slow and fast), four-state reset run, TopMetal2 spacing, clock insertion and skew per mode and corner, floorplan and scan targets |
 | `make views` | GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF and SDC of release 1.1 in `build/views/`, with their checks |
+| `make rxfe4-views` | the same views of `rxfe4` from its finished run in `build/rxfe4/views/`, with their checks; `make rxfe4-check-views-bad` shows each check failing on its bad input |
+| `make rxfe4-antenna-strict` | the stricter copy of the kit's antenna deck on `rxfe4`'s GDS (about 12 minutes), failing on a ratio over 1.1 times its limit |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
 ## Documents
