@@ -1,6 +1,9 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set keep_out 10.0             ;# um around every copy
-set orientations {R0 MY MX R180}
+set design $::env(DESIGN_NAME)
+# rxfe4 is 1.44 um wider than a whole number of TopMetal1 pitches, so a copy mirrored across the north-south
+# axis puts its TopMetal1 pins off the tracks. It is placed in R0 and MX only.
+set orientations [dict get {rxfe {R0 MY MX R180} rxfe4 {R0 MX}} $design]
 set errors {}
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -9,7 +12,6 @@ read_lef $::env(ABSTRACT)
 
 # CHIP NETLIST
 # Four copies of the level's top, from the netlist of rxfe with the cell renamed.
-set design $::env(DESIGN_NAME)
 set file [open [file dirname [info script]]/../tests/cases/place_four/chip.v]
 set netlist [string map [list "rxfe " "$design "] [read $file]]
 close $file
@@ -24,15 +26,20 @@ set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 
 # PLACEMENT
-# Two rows of two copies in the four allowed orientations, R0 and MY below, MX and R180 above. The AFE edges face
-# out, the FFT edges share the middle channel and the north edges face each other. Copies stand two keep-outs
-# apart, on the grid of the rows and the tracks.
+# Two rows of two copies. rxfe takes the four allowed orientations, R0 and MY below, MX and R180 above, so the
+# AFE edges face out, the FFT edges share the middle channel and the north edges face each other. rxfe4 takes
+# R0 below and MX above, its copies 9.12 um apart in x (the common multiple of the 0.48 um site and the 2.28 um
+# TopMetal1 pitch), so the north edges still face each other. Copies stand two keep-outs apart, on the grid of
+# the rows and the tracks.
 proc snap {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
-set x0 [snap $keep_out 0.48]
-set x1 [snap [expr {$x0 + $width + 2 * $keep_out}] 0.48]
+set column_grid [dict get {rxfe 0.48 rxfe4 9.12} $design]
+set x0 [snap $keep_out $column_grid]
+set x1 [snap [expr {$x0 + $width + 2 * $keep_out}] $column_grid]
 set y0 [snap $keep_out 3.78]
 set y1 [snap [expr {$y0 + $height + 2 * $keep_out}] 3.78]
-set placement [list port0 R0 $x0 $y0 port1 MY $x1 $y0 port2 MX $x0 $y1 port3 R180 $x1 $y1]
+set upper [dict get {rxfe {MY MX R180} rxfe4 {R0 MX MX}} $design]
+set placement [list port0 R0 $x0 $y0 port1 [lindex $upper 0] $x1 $y0 port2 [lindex $upper 1] $x0 $y1 \
+  port3 [lindex $upper 2] $x1 $y1]
 if {[info exists ::env(PLACEMENT)]} {
   set file [open $::env(PLACEMENT)]
   set placement [read $file]
@@ -43,10 +50,18 @@ set die_height [snap [expr {$y1 + $height + $keep_out}] 3.78]
 
 # CHIP
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site CoreSite
-make_tracks
+
+# The chip is taken to use the tracks that the blocks' floorplans use: the cells' 0.48 um grid across and
+# 0.42 um up on Metal1 to Metal5, and the platform's TopMetal1 and TopMetal2 grids, whose TopMetal1 offset
+# differs from the technology file's.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 foreach {name orientation x y} $placement {
   place_inst -name $name -location "$x $y" -orientation $orientation -status FIRM
-  puts "$name $orientation at ($x, $y)"
+  puts [format "%s %s at (%.2f, %.2f)" $name $orientation $x $y]
 }
 puts "chip [format %.2f $die_width] x [format %.2f $die_height] um, keep-out $keep_out um"
 check_placement -verbose
