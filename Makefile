@@ -60,15 +60,15 @@ $(eval $(call stage,pdn,$(FLOW_BUILD)/floorplan.odb))
 $(eval $(call stage,gplace,$(FLOW_BUILD)/pdn.odb $(SDC_FILES)))
 $(eval $(call stage,scan_stitch,$(FLOW_BUILD)/gplace.odb))
 $(eval $(call stage,place,$(FLOW_BUILD)/scan_stitch.odb $(SDC_FILES)))
-$(eval $(call stage,cts,$(FLOW_BUILD)/place.odb flow/clock_trunk.tcl flow/clock_report.tcl $(SDC_FILES)))
-$(eval $(call stage,cts_shift,$(FLOW_BUILD)/cts.odb flow/clock_report.tcl $(SDC_FILES)))
+$(eval $(call stage,cts,$(FLOW_BUILD)/place.odb flow/clock_trunk.tcl flow/clock_procs.tcl flow/clock_report.tcl $(SDC_FILES)))
+$(eval $(call stage,cts_shift,$(FLOW_BUILD)/cts.odb flow/clock_procs.tcl flow/clock_report.tcl $(SDC_FILES)))
 $(eval $(call stage,route,$(FLOW_BUILD)/cts_shift.odb $(SDC_FILES)))
 $(eval $(call stage,droute,$(FLOW_BUILD)/route.odb))
 
 # ECO ROUNDS
 # One round a mode: func on the routed database, then shift on the result.
 define eco_round
-$(FLOW_BUILD)/$(1).sum: $(FLOW_BUILD)/$(2).odb flow/eco.tcl flow/load.tcl $(SDC_FILES) FORCE
+$(FLOW_BUILD)/$(1).sum: $(FLOW_BUILD)/$(2).odb flow/eco.tcl flow/route_procs.tcl flow/load.tcl $(SDC_FILES) FORCE
 	$$(hash_inputs)
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum

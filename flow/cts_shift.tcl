@@ -4,9 +4,7 @@ set ::clock_tree_built 1
 read_constraints [file dirname [info script]]/../constraints/shift.sdc
 set block [ord::get_db_block]
 source [file dirname [info script]]/clock_report.tcl
-
-proc um {dbu} { return [ord::dbu_to_microns $dbu] }
-proc dbu {um} { return [ord::microns_to_dbu $um] }
+source [file dirname [info script]]/clock_procs.tcl
 
 # DOMAIN OF A CLOCK PIN
 # Up through buffers and clock gates to the multiplexer that feeds the domain's tree.

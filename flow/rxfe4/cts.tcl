@@ -48,34 +48,12 @@ source [file dirname [info script]]/../clock_report.tcl
 set branch_window 0.3
 set branch_step 0.1
 set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
-proc branch_root {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    if {[regexp {^clock_core_(tap|gate_|half[01]_branch_)} [$inst getName]]} { return $inst }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-    if {$input eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-  return ""
-}
 set core_clock_pins [get_pins -of_objects [all_registers -clock clk_core] -filter "direction == input && is_clock"]
 set core_clock_pins [concat $core_clock_pins [get_pins -quiet -hierarchical {*.u_ram/A_CLK *.u_ram/B_CLK *.u_ram/CLK}]]
 set branch_pins {}
 foreach pin $core_clock_pins {
   set root [branch_root $pin]
   if {$root ne ""} { dict lappend branch_pins $root $pin }
-}
-proc branch_span {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [clock_arrival $pin clk_core]
-    if {$arrival ne ""} { lappend arrivals $arrival }
-  }
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 set latest 0.0
 dict for {root pins} $branch_pins {

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/../load.tcl
-source [file dirname [info script]]/antennas.tcl
+source [file dirname [info script]]/../route_procs.tcl
 set mode $::env(ECO_MODE)
 set name $::env(ECO_NAME)
 load_stage $::env(ECO_FROM)
@@ -19,13 +19,6 @@ report_worst_slack -min
 report_tns -min
 
 # CELLS BEFORE
-proc cell_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
 remove_fillers
 set before [cell_state]
 

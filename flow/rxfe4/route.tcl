@@ -1,5 +1,5 @@
 source [file dirname [info script]]/../load.tcl
-source [file dirname [info script]]/antennas.tcl
+source [file dirname [info script]]/../route_procs.tcl
 load_stage cts_shift
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)

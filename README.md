@@ -132,10 +132,6 @@ Still open for `rxfe4`:
   with another tree ended with one Metal5 short to VDD.
 - The multiplier arrays stand 200 to 300 um into the band rather than at
   their macros' pin edges, with timing and congestion met.
-- The `rxfe4` stage scripts in `flow/rxfe4/` repeat the helper procedures
-  of the release clock, route and ECO scripts, which stay as they are so that
-  the release databases rebuild byte for byte. They are to be shared once the
-  `rxfe4` flow settles, with the release DEFs compared again.
 - Closure margins, the hand-off views of `rxfe4` and its release come in a
   later job.
 
