@@ -48,7 +48,7 @@ $(RXFE4_FLOW)/1_synth.v: $(RXFE4_FLOW)/synth.sum
 # scripts of their own in flow/rxfe4.
 RXFE4_STAGE_ENV := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) NETLIST=$(abspath $(RXFE4_FLOW))/1_synth.v DESIGN_NAME=rxfe4 \
   PORT_BUFFER_SCRIPT=flow/rxfe4/port_buffers.tcl GPLACE_TIMING_DRIVEN=0 \
-  PLACE_REPAIR_SCRIPT=flow/rxfe4/rebuffer_chains.tcl
+  PLACE_REPAIR_SCRIPT=flow/rxfe4/place_repair.tcl
 
 # Layer and wire values of the wire estimate, fitted to rxfe4's own extraction (make rxfe4-layer-rc). The
 # stages from the placement timing on take them, and the stages up to placement and the release flow keep the
@@ -77,7 +77,7 @@ $(eval $(call rxfe4_stage,floorplan,flow/rxfe4/floorplan.tcl,$(RXFE4_FLOW)/scan.
 $(eval $(call rxfe4_stage,pdn,flow/pdn.tcl,$(RXFE4_FLOW)/floorplan.odb))
 $(eval $(call rxfe4_stage,gplace,flow/gplace.tcl,$(RXFE4_FLOW)/pdn.odb $(SDC_FILES)))
 $(eval $(call rxfe4_stage,scan_stitch,flow/scan_stitch.tcl,$(RXFE4_FLOW)/gplace.odb))
-$(eval $(call rxfe4_stage,place,flow/place.tcl,$(RXFE4_FLOW)/scan_stitch.odb flow/rxfe4/port_buffers.tcl flow/rxfe4/rebuffer_chains.tcl $(SDC_FILES)))
+$(eval $(call rxfe4_stage,place,flow/place.tcl,$(RXFE4_FLOW)/scan_stitch.odb flow/rxfe4/port_buffers.tcl flow/rxfe4/place_repair.tcl flow/rxfe4/rebuffer_chains.tcl $(SDC_FILES)))
 
 # PLACEMENT TIMING
 # Slack in every mode on the placed database, with ideal clocks, and the worst paths in the reports folder.

@@ -286,18 +286,19 @@ foreach index {0 1 2 3} {
 }
 
 # The strip between the north and south cluster regions carries the data from the AFE at the west edge to the
-# FFT port at the east edge. The front end (AFE capture and half-band decimator) holds the strip's west end at
-# the AFE pins. Each pair sum stands in the gap between its two clusters' regions, on its own side of the strip,
-# and the echo sum, subtractor and LMS tracker hold the band's centre, equally far from the four clusters whose
-# coefficients the tracker writes. Each of these regions takes its width or depth from its cells' area at
-# region_utilization, except the front end, which is packed to the placement density because the strip is its
-# only room at the AFE pins.
+# FFT port at the east edge. The front end (AFE capture, adc reset synchronizer and half-band decimator) holds
+# the strip's west end at the AFE pins, and the crossing FIFO follows east of the gap between clusters 0 and 1,
+# so that the adc clock tree spans the strip's west half only. Each pair sum stands in that gap, on its own
+# side of the strip, and the echo sum, subtractor and LMS tracker follow the FIFO at the band's centre, equally
+# far from the four clusters whose coefficients the tracker writes. Each of these regions takes its width or
+# depth from its cells' area at region_utilization, except the front end, which is packed to the placement
+# density because the strip is its only room at the AFE pins.
 set front_end_utilization 0.55
 set strip_y1 [lindex [dict get $cluster_boxes 2] 3]
 set strip_y2 [lindex [dict get $cluster_boxes 0] 1]
 set strip_height [expr {$strip_y2 - $strip_y1}]
 
-set members [unit_cells {u_afe_capture. u_hb_decim.}]
+set members [unit_cells {u_afe_capture. u_rst_sync_adc. u_hb_decim.}]
 set width [snap [expr {[area_of $members] / $front_end_utilization / $strip_height}] $core_llx $site_width ceil]
 set front_end_x2 [expr {$core_llx + $width}]
 add_region front_end [list $core_llx $strip_y1 $front_end_x2 $strip_y2] $members
@@ -315,12 +316,16 @@ foreach unit {pair_sum_north pair_sum_south} {
   add_region $unit $box $members
 }
 
+set members [unit_cells {u_cdc_fifo.}]
+set width [snap [expr {[area_of $members] / $region_utilization / $strip_height}] $core_llx $site_width ceil]
+set fifo_x2 [expr {$gap_x2 + $width}]
+add_region fifo [list $gap_x2 $strip_y1 $fifo_x2 $strip_y2] $members
+
 set members [unit_cells {u_echo_sum. u_err_sub. u_lms_tracker.}]
-set width [expr {[area_of $members] / $region_utilization / $strip_height}]
-set centre_x [expr {($core_llx + $core_urx) / 2}]
-set x1 [snap [expr {$centre_x - $width / 2}] $core_llx $site_width floor]
-set x2 [snap [expr {$centre_x + $width / 2}] $core_llx $site_width ceil]
-add_region centre [list $x1 $strip_y1 $x2 $strip_y2] $members
+set width [snap [expr {[area_of $members] / $region_utilization / $strip_height}] $core_llx $site_width ceil]
+set centre_x1 [expr {max($fifo_x2, [snap [expr {($core_llx + $core_urx - $width) / 2}] $core_llx $site_width floor])}]
+add_region centre [list $centre_x1 $strip_y1 [expr {$centre_x1 + $width}] $strip_y2] $members
+
 close $region_file
 
 # PINS

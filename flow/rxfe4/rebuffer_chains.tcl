@@ -1,10 +1,12 @@
 # REBUFFER CHAINS
-# Setup repair strings single-load rebuffer cells in series, up to 35 of sg13g2_buf_1 within 20 um, which
-# delay the path that they were meant to speed up. Every such chain of three or more is removed, and the
-# repair runs again without buffering.
+# Setup repair strings single-load rebuffer cells in series on this floorplan, up to 45 of sg13g2_buf_1 within
+# 20 um, which delay the path that they were meant to speed up. After each setup repair every chain of three
+# or more is removed, and the repair runs again without buffering. The parasitics are estimated again in the
+# stage's own way, or left to the resizer's incremental update where the stage reads extracted wires. An ECO
+# names its routed cells as kept: removing a routed buffer in an open incremental global route stopped with
+# GRT-0703.
 proc rebuffer_input {inst} {
-  set net [[$inst findITerm A] getNet]
-  set driver [$net getFirstOutput]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
   if {$driver eq "NULL"} { return "" }
   return [$driver getInst]
 }
@@ -24,23 +26,23 @@ proc chained_rebuffers {} {
   return $chained
 }
 
-set chain_names {}
-foreach inst [chained_rebuffers] {
-  lappend chain_names [$inst getName]
-  set source [rebuffer_input $inst]
-  while {$source ne "" && [string match rebuffer* [$source getName]]} {
-    lappend chain_names [$source getName]
-    set source [rebuffer_input $source]
+proc remove_rebuffer_chains {estimate setup_margin {kept {}}} {
+  set names {}
+  foreach inst [chained_rebuffers] {
+    lappend names [$inst getName]
+    set source [rebuffer_input $inst]
+    while {$source ne "" && [string match rebuffer* [$source getName]]} {
+      lappend names [$source getName]
+      set source [rebuffer_input $source]
+    }
   }
-}
-set chain_names [lsort -unique $chain_names]
-puts "rebuffer cells in chains of three or more: [llength $chain_names]"
+  set names [lmap name [lsort -unique $names] { expr {[dict exists $kept $name] ? [continue] : $name} }]
+  puts "rebuffer cells in chains of three or more: [llength $names]"
 
-# remove_buffers with no argument removes every buffer, so it runs only on a list that is not empty.
-if {[llength $chain_names]} {
-  remove_buffers {*}$chain_names
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.2 -max_passes 200 -skip_buffering
-  repair_electrical -slew_margin 20 -cap_margin 20
+  # remove_buffers with no argument removes every buffer, so it runs only on a list that is not empty.
+  if {![llength $names]} return
+  remove_buffers {*}$names
+  if {$estimate ne ""} { estimate_parasitics -$estimate }
+  repair_timing -setup -setup_margin $setup_margin -max_passes 200 -skip_buffering
   puts "rebuffer cells in chains after the second repair: [llength [chained_rebuffers]]"
 }

@@ -35,11 +35,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# Over the rank memory TopMetal1 is the only layer running north to south. Two of its wires need 3.28 um, width
-# and space, but its tracks are 2.28 um apart, so global routing gets half of them there.
-set rank_box [[[ord::get_db_block] findInst u_rank_engine.u_rank.u_ram] getBBox]
-set_global_routing_region_adjustment [lmap dbu [list [$rank_box xMin] [$rank_box yMin] [$rank_box xMax] \
-  [$rank_box yMax]] { ord::dbu_to_microns $dbu }] -layer TopMetal1 -adjustment 0.5
+reserve_top_metal_over u_rank_engine.u_rank.u_ram
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose
