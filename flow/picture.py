@@ -84,7 +84,7 @@ if args.regions:
                 continue
             x1, y1, x2, y2 = (round(float(value) / layout.dbu) for value in fields[1:5])
             top.shapes(region_layer).insert(db.Path([db.Point(x1, y1), db.Point(x2, y1), db.Point(x2, y2),
-                                                     db.Point(x1, y2), db.Point(x1, y1)], round(4 / layout.dbu)))
+                                                     db.Point(x1, y2), db.Point(x1, y1)], round(6 / layout.dbu)))
 
 # LAYERS
 # Fills are hollow except for the macro and marker layers, which are solid and drawn last.

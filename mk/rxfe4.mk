@@ -132,4 +132,5 @@ rxfe4-check-floorplan-bad: $(RXFE4_FLOW)/scan_stitch.odb
 	grep -q "orientation" $(RXFE4_FLOW)/bad_floorplan.txt
 	grep -q "pin clk_core is on \['Metal2'\]" $(RXFE4_FLOW)/bad_floorplan.txt
 	grep -q "TopMetal2" $(RXFE4_FLOW)/bad_floorplan.txt
+	grep -q "stands in the channel" $(RXFE4_FLOW)/bad_floorplan.txt
 	@echo "rxfe4 floorplan check fails on the bad input as it should"

@@ -192,8 +192,10 @@ puts "SRAM clock delay buffers: $delay_count"
 # the extracted wires.
 repair_electrical -slew_margin 20 -cap_margin 20
 buffer_sram_outputs cts
-repair_timing -setup -setup_margin 0.1 -max_passes 200
-remove_rebuffer_chains placement 0.1
+# Setup is repaired with 0.2 ns of margin, because the global-route estimate reads long nets across the
+# regions up to 0.7 ns more optimistic than extraction (run record rxfe4 route 2).
+repair_timing -setup -setup_margin 0.2 -max_passes 200
+remove_rebuffer_chains placement 0.2
 # Setup repair removes buffers that the first repair added, which left loads of ten on some nets.
 repair_electrical -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1

@@ -83,10 +83,10 @@ if {$mode eq "func"} {
   repair_design -cap_margin 20
   repair_timing -setup -setup_margin 0.1 -max_passes 100 -skip_buffer_removal
   remove_rebuffer_chains "" 0.1 $before
-  repair_timing -hold -hold_margin 0.08
+  repair_timing -hold -hold_margin 0.1
   pad_sram_hold eco 0.1
 } else {
-  repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
 }
 
 # LEGALIZATION

@@ -326,6 +326,16 @@ set width [snap [expr {[area_of $members] / $region_utilization / $strip_height}
 set centre_x1 [expr {max($fifo_x2, [snap [expr {($core_llx + $core_urx - $width) / 2}] $core_llx $site_width floor])}]
 add_region centre [list $centre_x1 $strip_y1 [expr {$centre_x1 + $width}] $strip_y2] $members
 
+# The rank engine stands between the rank memory's pin edge and the search history, so that its write data
+# and address reach the pins without crossing the memory, over which only TopMetal1 runs north to south.
+set members [unit_cells {u_rank_engine.}]
+set rank_box [$rank getBBox]
+set gap_y1 [snap [expr {[ord::dbu_to_microns [$rank_box yMax]] + $macro_halo}] $core_lly $row_height ceil]
+set gap_y2 [snap [expr {$north_bottom - $macro_halo}] $core_lly $row_height floor]
+set width [snap [expr {[area_of $members] / $region_utilization / ($gap_y2 - $gap_y1)}] $core_llx $site_width ceil]
+set rank_x1 [ord::dbu_to_microns [$rank_box xMin]]
+add_region rank_engine [list $rank_x1 $gap_y1 [expr {min($rank_x1 + $width, [ord::dbu_to_microns [$rank_box xMax]])}] $gap_y2] $members
+
 close $region_file
 
 # PINS
