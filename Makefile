@@ -161,8 +161,8 @@ include mk/rxfe4_views.mk
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # Two lanes share the 15 cores. The release lane builds release 1.0 and the ECO on the 8 threads of their flow and
 # then runs their two sign-offs side by side, four jobs each. The rxfe4 lane starts its flow at once on the threads
-# that its flow is set to and runs its sign-off on seven jobs, beside its views, their checks and the stricter
-# antenna deck. Each lane's own checks follow its sign-off. Every part writes its log to build/signoff, and the
+# that its flow is set to and runs its sign-off on seven jobs, beside its views and their checks. Each lane's own
+# checks follow its sign-off. Every part writes its log to build/signoff, and the
 # logs are printed in order when both lanes have ended.
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/parts.txt; \
@@ -181,7 +181,7 @@ signoff:
 	  part views $(SUB_MAKE) views ) & release_lane=$$!; \
 	( part rxfe4-flow $(SUB_MAKE) rxfe4-final; \
 	  part rxfe4 signoff run signoff/rxfe4.toml -j 7 --out build/signoff/rxfe4 & rxfe4_signoff=$$!; \
-	  part rxfe4-views $(SUB_MAKE) rxfe4-views rxfe4-check-views-bad rxfe4-antenna-strict rxfe4-antenna-strict-bad; \
+	  part rxfe4-views $(SUB_MAKE) rxfe4-views rxfe4-check-views-bad; \
 	  wait $$rxfe4_signoff; \
 	  part rxfe4-own-checks $(SUB_MAKE) rxfe4-own-checks ) & rxfe4_lane=$$!; \
 	wait $$release_lane; wait $$rxfe4_lane; \

@@ -490,12 +490,11 @@ corner loaded, and the clock ports are read undriven.
      - passes. No TopMetal2 shape. 1024x32 placed 5 times, 512x32 and 64x64
        once each, 34 layers compared, none differs
    * - ``check-views-place``
-     - fails on the TopMetal1 pins (below). Copies at x 10.08 and 2,494.08 um
-       and y 11.34 and 1,685.88 um in a chip of 4,968.00 x 3,349.08 um. All
-       816 signal pins on their edges, the 84 TopMetal1 pins within 100 um of
-       the middle of the north edge (south in MX and R180), every pin with an
-       access point. The 21 TopMetal1 pins of each copy are off the chip's
-       TopMetal1 tracks
+     - passes. Copies in R0 at x 18.24 and 2,508.00 um, y 11.34 um, and in MX
+       at y 1,685.88 um, in a chip of 4,981.92 x 3,349.08 um. All 816 signal
+       pins on their edges and tracks, the 84 TopMetal1 pins within 100 um of
+       the middle of the north edge (south in MX), every pin with an access
+       point
    * - ``check-views-sdc``
      - passes in all three modes, no warning
 
@@ -509,9 +508,9 @@ Outline and pins
 The block is 2,463.84 x 1,651.86 um. Its rows stop 10.08 um inside the west and
 east edges and 11.34 um inside the north and south edges, as in ``rxfe``, so
 the chip keeps its cells 10 um clear of the outline. The pin sides are those
-of ``rxfe``, and the orientations R0, MY, MX and R180 are allowed for the same
-reasons. The core clock, reset and scan pins have moved to the middle of the
-north edge.
+of ``rxfe``. The orientations are R0 and MX, for the TopMetal1 tracks below.
+The core clock, reset and scan pins have moved to the middle of the north
+edge.
 
 .. list-table:: Signal pins, R0, from the lower left corner, rxfe4-route-1
    :header-rows: 1
@@ -547,16 +546,17 @@ memory, which obstructs Metal1 to Metal4. Each pin is 1.64 x 4.0 um, on every
 other TopMetal1 track of the block (1.46 + k x 2.28 um from the west edge) and
 at least 3.26 um clear of the supply straps. ``clk_core`` is 7.6 um east of the
 middle. The chip reaches these pins on TopMetal1 from outside the north edge
-(the south edge in MX and R180).
+(the south edge in MX).
 
-Their x positions do not mirror onto the same track grid, because the width is
-1.44 um over a whole number of 2.28 um pitches. With the kit platform's
-TopMetal1 tracks (offset 1.46 um) and copies on the 0.48 um Metal2 grid, an R0
-or MX copy at a multiple of 9.12 um has every pin on a track, but an MY or
-R180 copy stays at least 0.04 um off. With the technology LEF's tracks (offset
-1.64 um), as the place-four check uses, no placement on the Metal2 grid puts
-them on track. The router found a planar access point on every one of them in
-all four copies. This is open for the rebuild and the chip team.
+The chip is taken to use the tracks that the blocks' floorplans use: the
+cells' 0.48 um grid across and 0.42 um up on Metal1 to Metal5, and the kit
+platform's TopMetal1 grid (offset 1.46 um, pitch 2.28 um). The block is
+1.44 um wider than a whole number of TopMetal1 pitches, so the pins of a copy
+mirrored across the north-south axis cannot land on that grid. ``rxfe4`` is
+therefore placed in R0 and MX only, at x positions that are multiples of
+9.12 um (the common multiple of the 0.48 um site and the 2.28 um pitch). Four
+copies fit as two rows of two, R0 below and MX above, so the north edges face
+each other across the clock and test channel.
 
 Clocks
 ~~~~~~

@@ -973,7 +973,7 @@ edge:
 
 ::
 
-   north   [ cluster 0 region ][gap][ cluster 1 region ]    search, rank, register file
+   north   [ cluster 0 region ][gap][ cluster 1 region ]    [rank engine] search, register file
    strip   front end        [pair N][ FIFO ][ centre ]      window
                             [pair S]
    south   [ cluster 2 region ][gap][ cluster 3 region ]    window, head
@@ -1008,9 +1008,13 @@ others are 50% full.
      - ``u_echo_sum``, ``u_err_sub``, ``u_lms_tracker``
      - the band's centre, equally far from the four clusters whose
        coefficients the tracker writes
+   * - rank engine
+     - ``u_rank_engine``
+     - between the rank memory's pin edge and the search history, so that
+       its write data and address reach the pins without crossing the memory
 
-The search, rank engine, register file, configuration interface and window
-are placed freely in the east third of the band. The global placer holds a
+The search, register file, configuration interface and window are placed
+freely in the east third of the band. The global placer holds a
 region's group inside it as a hard bound. The detailed placer would treat the
 same region as a fence for every cell outside the group, including every later
 repair and clock buffer, so the regions are removed once global placement has
