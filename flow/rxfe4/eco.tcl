@@ -80,12 +80,19 @@ if {$mode eq "func"} {
 
   # Setup repair keeps the buffers of the electrical repair. A second electrical repair after it stopped on a
   # net whose global route it could not rebuild (RSZ-0074).
-  repair_design -cap_margin 20
-  repair_timing -setup -setup_margin 0.1 -max_passes 100 -skip_buffer_removal
-  remove_rebuffer_chains "" 0.1 $before
+  # The shift round routes every signal wire again after this one, which cost func setup 0.13 to 0.16 ns and
+  # raised slews on long nets (run record rxfe4 route 2), so both repairs keep margin for it.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.25 -max_passes 100 -skip_buffer_removal
+  remove_rebuffer_chains "" 0.25 $before
   repair_timing -hold -hold_margin 0.1
   pad_sram_hold eco 0.1
 } else {
+  # Shift has its own setup paths from the reset and test ports through the test multiplexers, which the func
+  # round does not see. Slew and capacitance are repaired first on the wires that the func round left.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.1 -max_passes 100 -skip_buffer_removal
+  remove_rebuffer_chains "" 0.1 $before
   repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
 }
 
