@@ -52,9 +52,6 @@ repair_electrical -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -max_passes 200
 repair_electrical -slew_margin 20 -cap_margin 20
 
-# A level can name a script that corrects the setup repair's result before legalization.
-if {[info exists ::env(PLACE_REPAIR_SCRIPT)]} { source $::env(PLACE_REPAIR_SCRIPT) }
-
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

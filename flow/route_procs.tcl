@@ -24,11 +24,3 @@ proc repair_antennas_held {args} {
   repair_antennas {*}$args
   foreach net $held { $net setDoNotTouch 1 }
 }
-
-# Over an SRAM in the band TopMetal1 is the only layer running north to south. Two of its wires need 3.28 um,
-# width and space, but its tracks are 2.28 um apart, so global routing is given half of them there.
-proc reserve_top_metal_over {inst_name} {
-  set box [[[ord::get_db_block] findInst $inst_name] getBBox]
-  set_global_routing_region_adjustment [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-    { ord::dbu_to_microns $dbu }] -layer TopMetal1 -adjustment 0.5
-}

@@ -47,12 +47,12 @@ $(RXFE4_FLOW)/1_synth.v: $(RXFE4_FLOW)/synth.sum
 # The release's stage scripts, with the build folder, netlist and top set to rxfe4's. Floorplan and pins have
 # scripts of their own in flow/rxfe4.
 RXFE4_STAGE_ENV := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) NETLIST=$(abspath $(RXFE4_FLOW))/1_synth.v DESIGN_NAME=rxfe4 \
-  PORT_BUFFER_SCRIPT=flow/rxfe4/port_buffers.tcl GPLACE_TIMING_DRIVEN=0 \
-  PLACE_REPAIR_SCRIPT=flow/rxfe4/place_repair.tcl
+  PORT_BUFFER_SCRIPT=flow/rxfe4/port_buffers.tcl
 
 # Layer and wire values of the wire estimate, fitted to rxfe4's own extraction (make rxfe4-layer-rc). The
-# stages from the placement timing on take them, and the stages up to placement and the release flow keep the
-# platform's.
+# placement timing, the global-route trial and the comparison with extraction read them, so that an idea is
+# judged at placement and global route; the stages that build the database keep the platform's, as the release
+# does.
 RXFE4_LAYER_RC ?= flow/rxfe4/layer_rc.tcl
 RXFE4_RC_ENV := LAYER_RC=$(abspath $(RXFE4_LAYER_RC))
 
@@ -77,7 +77,7 @@ $(eval $(call rxfe4_stage,floorplan,flow/rxfe4/floorplan.tcl,$(RXFE4_FLOW)/scan.
 $(eval $(call rxfe4_stage,pdn,flow/pdn.tcl,$(RXFE4_FLOW)/floorplan.odb))
 $(eval $(call rxfe4_stage,gplace,flow/gplace.tcl,$(RXFE4_FLOW)/pdn.odb $(SDC_FILES)))
 $(eval $(call rxfe4_stage,scan_stitch,flow/scan_stitch.tcl,$(RXFE4_FLOW)/gplace.odb))
-$(eval $(call rxfe4_stage,place,flow/place.tcl,$(RXFE4_FLOW)/scan_stitch.odb flow/rxfe4/port_buffers.tcl flow/rxfe4/place_repair.tcl flow/rxfe4/rebuffer_chains.tcl $(SDC_FILES)))
+$(eval $(call rxfe4_stage,place,flow/place.tcl,$(RXFE4_FLOW)/scan_stitch.odb flow/rxfe4/port_buffers.tcl $(SDC_FILES)))
 
 # PLACEMENT TIMING
 # Slack in every mode on the placed database, with ideal clocks, and the worst paths in the reports folder.
@@ -93,7 +93,7 @@ rxfe4-place-timing: $(RXFE4_FLOW)/place.odb
 .PHONY: rxfe4-place-picture
 rxfe4-place-picture: $(RXFE4_FLOW)/place.png
 $(RXFE4_FLOW)/place.png: $(RXFE4_FLOW)/place.odb flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(RXFE4_FLOW)/place.def $@ --regions $(RXFE4_FLOW)/reports/regions.csv
+	$(PYTHON_EXE) flow/picture.py $(RXFE4_FLOW)/place.def $@
 
 # GLOBAL ROUTE TRIAL
 # Global route on the placed database, kept out of the main chain, and the congestion of the channels between
@@ -132,5 +132,4 @@ rxfe4-check-floorplan-bad: $(RXFE4_FLOW)/scan_stitch.odb
 	grep -q "orientation" $(RXFE4_FLOW)/bad_floorplan.txt
 	grep -q "pin clk_core is on \['Metal2'\]" $(RXFE4_FLOW)/bad_floorplan.txt
 	grep -q "TopMetal2" $(RXFE4_FLOW)/bad_floorplan.txt
-	grep -q "stands in the channel" $(RXFE4_FLOW)/bad_floorplan.txt
 	@echo "rxfe4 floorplan check fails on the bad input as it should"

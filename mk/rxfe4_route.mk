@@ -2,7 +2,7 @@
 # The release's scripts with the build folder set to rxfe4's. The clock tree has scripts of its own for the
 # clock pins at the middle of the north edge, and route and ECO have copies whose antenna repair may add
 # diodes on the port and trunk nets.
-RXFE4_OPENROAD := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) DESIGN_NAME=rxfe4 $(RXFE4_RC_ENV) $(OPENROAD)
+RXFE4_OPENROAD := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) DESIGN_NAME=rxfe4 $(OPENROAD)
 RXFE4_ROUTE_STATUS ?= $(RXFE4_FLOW)/route_status.txt
 RXFE4_MODES := func shift capture
 
@@ -20,7 +20,7 @@ rxfe4-picture: $(RXFE4_FLOW)/final.png
 # $(1) stage, $(2) inputs, $(3) script, $(4) environment. Each stage adds a line with its figures from its
 # log to the status file.
 define rxfe4_route_stage
-$(RXFE4_FLOW)/$(1).sum: $(2) $(3) flow/load.tcl $(RXFE4_LAYER_RC) FORCE
+$(RXFE4_FLOW)/$(1).sum: $(2) $(3) flow/load.tcl FORCE
 	$$(hash_inputs)
 
 $(RXFE4_FLOW)/$(1).odb: $(RXFE4_FLOW)/$(1).sum
@@ -29,14 +29,14 @@ $(RXFE4_FLOW)/$(1).odb: $(RXFE4_FLOW)/$(1).sum
 	  || { bash flow/rxfe4/stage_figures.sh $(1) $(RXFE4_FLOW) failed | tee -a $(RXFE4_ROUTE_STATUS); tail -20 $(RXFE4_FLOW)/$(1).log; exit 1; }
 	@bash flow/rxfe4/stage_figures.sh $(1) $(RXFE4_FLOW) | tee -a $(RXFE4_ROUTE_STATUS)
 endef
-$(eval $(call rxfe4_route_stage,cts,$(RXFE4_FLOW)/place.odb flow/rxfe4/clock_trunk.tcl flow/rxfe4/rebuffer_chains.tcl flow/clock_procs.tcl flow/clock_report.tcl $(SDC_FILES),flow/rxfe4/cts.tcl))
+$(eval $(call rxfe4_route_stage,cts,$(RXFE4_FLOW)/place.odb flow/rxfe4/clock_trunk.tcl flow/clock_procs.tcl flow/clock_report.tcl $(SDC_FILES),flow/rxfe4/cts.tcl))
 $(eval $(call rxfe4_route_stage,cts_shift,$(RXFE4_FLOW)/cts.odb flow/clock_procs.tcl flow/clock_report.tcl $(SDC_FILES),flow/cts_shift.tcl))
 $(eval $(call rxfe4_route_stage,route,$(RXFE4_FLOW)/cts_shift.odb flow/route_procs.tcl $(SDC_FILES),flow/rxfe4/route.tcl))
-$(eval $(call rxfe4_route_stage,droute,$(RXFE4_FLOW)/route.odb,flow/droute.tcl,DROUTE_DRC_STEP=1))
+$(eval $(call rxfe4_route_stage,droute,$(RXFE4_FLOW)/route.odb,flow/droute.tcl))
 
 # ECO ROUNDS
 # One round a mode: func on the routed database, then shift on the result.
-RXFE4_ECO_INPUTS := flow/route_procs.tcl flow/rxfe4/rebuffer_chains.tcl flow/clock_report.tcl $(SDC_FILES)
+RXFE4_ECO_INPUTS := flow/route_procs.tcl flow/clock_report.tcl $(SDC_FILES)
 $(eval $(call rxfe4_route_stage,eco,$(RXFE4_FLOW)/droute.odb $(RXFE4_ECO_INPUTS),flow/rxfe4/eco.tcl,ECO_MODE=func ECO_NAME=eco ECO_FROM=droute))
 $(eval $(call rxfe4_route_stage,eco_shift,$(RXFE4_FLOW)/eco.odb $(RXFE4_ECO_INPUTS),flow/rxfe4/eco.tcl,ECO_MODE=shift ECO_NAME=eco_shift ECO_FROM=eco))
 
@@ -113,7 +113,7 @@ rxfe4-layer-rc:
 
 rxfe4-rc-compare:
 	$(call rxfe4_rc_inputs,route.odb droute.odb eco_in_slow.spef eco_in_fast.spef)
-	RC_OUT=$(abspath $(RXFE4_RC_DIR))/route RC_STAGE=route RC_MODE=$(RXFE4_RC_MODE) $(RXFE4_OPENROAD) flow/rxfe4/rc_compare.tcl \
+	RC_OUT=$(abspath $(RXFE4_RC_DIR))/route RC_STAGE=route RC_MODE=$(RXFE4_RC_MODE) $(RXFE4_RC_ENV) $(RXFE4_OPENROAD) flow/rxfe4/rc_compare.tcl \
 	  > $(RXFE4_RC_DIR)/compare_route.log 2>&1 || { tail -20 $(RXFE4_RC_DIR)/compare_route.log; exit 1; }
 	RC_OUT=$(abspath $(RXFE4_RC_DIR))/droute RC_STAGE=droute RC_SPEF=eco_in RC_MODE=$(RXFE4_RC_MODE) $(RXFE4_OPENROAD) \
 	  flow/rxfe4/rc_compare.tcl > $(RXFE4_RC_DIR)/compare_droute.log 2>&1 || { tail -20 $(RXFE4_RC_DIR)/compare_droute.log; exit 1; }

@@ -35,10 +35,6 @@ LEVELS = {
     "rxfe4": {"limits": "signoff/rxfe4.limits.toml", "history": 5, "flow": ["flow", "flow/rxfe4"]},
 }
 SRAM_FREE_LAYERS = ("Metal5", "TopMetal1")
-# rxfe4 cuts the rows of its channels, as the global placer counts a soft blockage inside every placement
-# region, and keeps ten along the die edge for the register port's buffers.
-REGISTER_STRIP_ROWS = 10
-ROW_UM = 3.78
 CLOCK_MIDDLE_UM = 50.0
 TEST_PIN_SPREAD_UM = 100.0
 OCC_REACH_UM = 100.0
@@ -207,7 +203,7 @@ def check_keepouts(block, core, layout, macros, boxes, north, south):
                 break
     blockages = [(box_um(block, b.getBBox()), b.isSoft()) for b in block.getBlockages()]
     if design_level == "rxfe4":
-        check_channel_rows(block, core, boxes, north, south)
+        check_channel_blockages(boxes, north, south, blockages)
         return
     for left, right in zip(north, north[1:]):
         x1, x2 = boxes[left.getName()][2], boxes[right.getName()][0]
@@ -221,27 +217,18 @@ def check_keepouts(block, core, layout, macros, boxes, north, south):
             fail(f"a blockage at {b} covers the middle of the south edge")
 
 
-def check_channel_rows(block, core, boxes, north, south):
-    """Every channel but the reference channel (clusters 2 and 3, south) has its rows cut from the core edge to
-    the halo line, but for REGISTER_STRIP_ROWS rows along the die edge in the register port's channel; the
-    reference channel keeps its rows."""
-    rows = [box_um(block, row.getBBox()) for row in block.getRows()]
-    for macros in (north, south):
-        for left, right in zip(macros, macros[1:]):
-            left_box, right_box = boxes[left.getName()], boxes[right.getName()]
-            pair = (role(left), role(right))
-            if macros is north:
-                strip = REGISTER_STRIP_ROWS * ROW_UM if pair == ("cluster1", "search") else 0.0
-                channel = (left_box[2] + HALO_UM, max(left_box[1], right_box[1]), right_box[0] - HALO_UM, core[3] - strip)
-            else:
-                channel = (left_box[2] + HALO_UM, core[1], right_box[0] - HALO_UM, min(left_box[3], right_box[3]))
-            inside = [row for row in rows if overlaps(channel, row)]
-            if pair == ("cluster2", "cluster3"):
-                if not inside:
-                    fail(f"the reference channel {left.getName()} | {right.getName()} has no rows")
-            elif inside:
-                fail(f"a row at ({inside[0][0]:.2f}, {inside[0][1]:.2f}) stands in the channel "
-                     f"{left.getName()} | {right.getName()}")
+def check_channel_blockages(boxes, north, south, blockages):
+    """Every channel but the reference channel (clusters 2 and 3, south) holds a soft blockage."""
+    for row in (north, south):
+        for left, right in zip(row, row[1:]):
+            x1, x2 = boxes[left.getName()][2], boxes[right.getName()][0]
+            inside = [(b, soft) for b, soft in blockages if b[0] < x2 and x1 < b[2] and
+                      (b[1] < boxes[left.getName()][3] if row is south else b[3] > boxes[left.getName()][1])]
+            if (role(left), role(right)) == ("cluster2", "cluster3"):
+                if inside:
+                    fail(f"a blockage at {inside[0][0]} covers the reference channel {left.getName()} | {right.getName()}")
+            elif not any(soft for b, soft in inside):
+                fail(f"no soft blockage in the channel {left.getName()} | {right.getName()}")
 
 
 def channels(boxes, row):

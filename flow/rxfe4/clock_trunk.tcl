@@ -85,88 +85,6 @@ proc add_gate_tap {inst input_net} {
 }
 foreach inst $large_gates { add_gate_tap $inst $centre_net }
 
-# BUFFER TREES
-# Below each tap, gate and the adc tap the tree is built here, at the least depth that the fanout limit of 8
-# allows: sinks in groups of at most eight, each group found by halving its part of the die along the longer
-# side, a buffer at each group's centre, and the same again on those buffers until eight or fewer remain for
-# the tap. A cluster gate's registers stand in the cluster's region, one macro wide, so its tree is three
-# levels deep. On the same placement the tree builder's H-trees took four levels below the cluster gates and
-# five below the east region taps, whose latest sinks set the insertion.
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
-
-# Halves a list of {object x y} along its longer side until no part holds more than limit items.
-proc bisect {points limit} {
-  if {[llength $points] <= $limit} { return [list $points] }
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set up [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$across >= $up ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
-}
-
-proc mean_point {points} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach point $points {
-    set sum_x [expr {$sum_x + [lindex $point 1]}]
-    set sum_y [expr {$sum_y + [lindex $point 2]}]
-  }
-  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-}
-
-# A clock gate is too weak for long wires, so a buffer beside it drives its tree.
-proc add_tree {driver name} {
-  global block leaf_master branch_master trunk_cells trunk_nets
-  set net [output_net $driver]
-  set items {}
-  set macro_items {}
-  foreach iterm [sink_pins $net] {
-    set point [concat [list $iterm] [cell_centre [$iterm getInst]]]
-    if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_items $point } else { lappend items $point }
-    $iterm disconnect
-  }
-  if {[llength $items] + [llength $macro_items] <= 8} {
-    set items [concat $items $macro_items]
-    set macro_items {}
-  }
-  if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lassign [cell_centre $driver] x y
-    set net [add_buffer ${name}_root [expr {$x + 10}] $y $net $branch_master]
-  }
-  set level 0
-  while {[llength $items] > 8} {
-    set next {}
-    set count 0
-    foreach group [bisect $items 8] {
-      lassign [mean_point $group] x y
-      set kind [expr {$level == 0 ? "leaf" : "branch$level"}]
-      set inst [odb::dbInst_create $block [expr {$level == 0 ? $leaf_master : $branch_master}] ${name}_${kind}_$count]
-      move_cell $inst $x $y
-      set group_net [odb::dbNet_create $block ${name}_${kind}_${count}_out]
-      $group_net setSigType CLOCK
-      [$inst findITerm X] connect $group_net
-      foreach point $group { [lindex $point 0] connect $group_net }
-      lappend trunk_cells $inst
-      lappend trunk_nets $group_net
-      lappend next [list [$inst findITerm A] $x $y]
-      incr count
-    }
-    set items $next
-    # An SRAM clock pin joins the level above the leaves, so that the SRAM leads its read registers by
-    # one buffer, because its read path binds.
-    if {$level == 0} {
-      set items [concat $items $macro_items]
-      set macro_items {}
-    }
-    incr level
-  }
-  foreach point $items { [lindex $point 0] connect $net }
-  return $level
-}
-
 set core_llx [um [$core xMin]]
 set core_lly [um [$core yMin]]
 set region_width [expr {[um [$core dx]] / $region_columns}]
@@ -254,20 +172,11 @@ foreach iterm $scan_sinks {
   }
 }
 
-# TREES BELOW THE TAPS
-# Every core tap, unit clock gate and the adc tap gets its buffer tree. Only the register port's clock, in
-# the east north channel, is left to the tree builder.
-set tree_levels {}
-foreach tap_net [dict keys $core_taps] {
-  set tap [[$tap_net getFirstOutput] getInst]
-  lappend tree_levels [add_tree $tap [string map {clock_core_ clock_tree_} [$tap getName]]]
-}
-foreach inst $unit_gates {
-  lappend tree_levels [add_tree $inst "clock_tree_[string map {\\ "" [ _ ] "" . _} [$inst getName]]"]
-}
-lappend tree_levels [add_tree [[$adc_tap getFirstOutput] getInst] clock_tree_adc]
-puts "buffer trees: [llength $tree_levels] with [tcl::mathfunc::max {*}$tree_levels] levels at most"
-set clock_tap_nets [list [[[$block findInst u_clk_test_mux.u_mux] findITerm X] getNet]]
+# GATED AND REGISTER PORT CLOCKS
+# The tree builder makes leaves only under the nets that it is given, so the unit clock gates' outputs and
+# the register port clock join the taps.
+foreach inst $unit_gates { lappend clock_tap_nets [output_net $inst] }
+lappend clock_tap_nets [[[$block findInst u_clk_test_mux.u_mux] findITerm X] getNet]
 
 # The trunk is final: neither the tree builder nor timing repair may rebuffer or resize it. Only the tap
 # nets stay open, for the leaves. Supplies first, because global_connect skips cells marked so.

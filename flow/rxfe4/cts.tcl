@@ -1,5 +1,4 @@
 source [file dirname [info script]]/../load.tcl
-source [file dirname [info script]]/rebuffer_chains.tcl
 load_stage place
 read_constraints $::env(FLOW_SDC)
 
@@ -74,14 +73,9 @@ for {set round 0} {$round < 5} {incr round} {
     set sinks [sink_pins $root_net]
     lassign [cell_centre $root] x y
     set net [add_buffer clock_branch_delay_$branch_count [expr {$x + 5}] $y $root_net $branch_master]
-    # The buffers of the trees below the taps are dont_touch, which also bars moving their inputs.
     foreach iterm $sinks {
-      set inst [$iterm getInst]
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
-      $inst setDoNotTouch $held
     }
     $root_net setDoNotTouch $locked
     incr branch_count
@@ -104,7 +98,7 @@ puts "branch balance buffers: $branch_count"
 # buffers go in only while the pin is more than 200 ps ahead of its earliest read register. Some lead is kept
 # because the read path binds.
 proc leaf_buffer {inst} {
-  return [regexp {^(clkbuf_|clock_tree_.*_leaf_\d+$|clock_branch_delay_|clock_split_|clock_sram_delay_)} [$inst getName]]
+  return [regexp {^(clkbuf_|clock_branch_delay_|clock_split_|clock_sram_delay_)} [$inst getName]]
 }
 proc earliest_read {prefix} {
   set earliest 1e9
@@ -130,11 +124,6 @@ dict for {prefix ram_pins} $rams {
   set register_net [[sta::sta_to_db_pin [lindex [earliest_read $prefix] 1]] getNet]
   set leaf [[$register_net getFirstOutput] getInst]
   set net [expr {[leaf_buffer $leaf] ? [[$leaf findITerm A] getNet] : $register_net}]
-  # In a buffer tree below a tap the net above a leaf holds eight buffers, so the pins go up a level more.
-  while {[llength [sink_pins $net]] + [llength $ram_pins] > 8 && [$net getFirstOutput] ne "NULL"
-         && [regexp {^clock_tree_.*_branch\d+_\d+$} [[[$net getFirstOutput] getInst] getName]]} {
-    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  }
   if {[llength [sink_pins $net]] + [llength $ram_pins] > 8} {
     puts "$prefix: the net above its earliest read register has no room, SRAM clock left in place"
     continue
@@ -143,12 +132,8 @@ dict for {prefix ram_pins} $rams {
   $net setDoNotTouch 0
   foreach pin $ram_pins {
     set iterm [sta::sta_to_db_pin $pin]
-    set old_net [$iterm getNet]
-    set old_locked [$old_net isDoNotTouch]
-    $old_net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
-    $old_net setDoNotTouch $old_locked
     incr moved_count
   }
   $net setDoNotTouch $locked
@@ -192,10 +177,7 @@ puts "SRAM clock delay buffers: $delay_count"
 # the extracted wires.
 repair_electrical -slew_margin 20 -cap_margin 20
 buffer_sram_outputs cts
-# Setup is repaired with 0.2 ns of margin, because the global-route estimate reads long nets across the
-# regions up to 0.7 ns more optimistic than extraction (run record rxfe4 route 2).
-repair_timing -setup -setup_margin 0.2 -max_passes 200
-remove_rebuffer_chains placement 0.2
+repair_timing -setup -setup_margin 0.1 -max_passes 200
 # Setup repair removes buffers that the first repair added, which left loads of ten on some nets.
 repair_electrical -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1

@@ -1,6 +1,5 @@
 source [file dirname [info script]]/../load.tcl
 source [file dirname [info script]]/../route_procs.tcl
-source [file dirname [info script]]/rebuffer_chains.tcl
 set mode $::env(ECO_MODE)
 set name $::env(ECO_NAME)
 load_stage $::env(ECO_FROM)
@@ -29,7 +28,6 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-reserve_top_metal_over u_rank_engine.u_rank.u_ram
 global_route -start_incremental
 if {$mode eq "func"} {
   # SRAM CLOCK LEAD
@@ -82,11 +80,10 @@ if {$mode eq "func"} {
   # net whose global route it could not rebuild (RSZ-0074).
   repair_design -cap_margin 20
   repair_timing -setup -setup_margin 0.1 -max_passes 100 -skip_buffer_removal
-  remove_rebuffer_chains "" 0.1 $before
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin 0.08
   pad_sram_hold eco 0.1
 } else {
-  repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
 }
 
 # LEGALIZATION

@@ -125,218 +125,29 @@ foreach role $roles {
 # KEEP-OUTS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Channels take pins and wires rather than logic, so their rows are removed from the core edge to the halo
-# line of the shorter macro. A soft blockage would serve in the release flow, but this global placer counts
-# every blockage as fixed area inside each placement region below, wherever the blockage lies, and the
-# cluster regions then overflow. The east north channel keeps register_rows rows along the die edge for the
-# register port's buffers and clock multiplexer. The south channel between clusters 2 and 3 stays open for
-# the reference registers, which write every history memory.
-set register_rows 10
-proc cut_channel {left right edge {kept_rows 0}} {
-  global block macro_halo row_height
-  set core_box [$block getCoreArea]
+# Channels take pins and wires rather than logic, so soft blockages reach from the core edge to the halo line
+# of the shorter macro. The south channel between clusters 2 and 3 stays open for the reference registers,
+# which write every history memory.
+set halo_dbu [ord::microns_to_dbu $macro_halo]
+set core_box [$block getCoreArea]
+proc block_channel {left right edge} {
+  global block halo_dbu core_box
   set left_box [$left getBBox]
   set right_box [$right getBBox]
-  set halo [ord::microns_to_dbu $macro_halo]
   if {$edge eq "north"} {
-    set y1 [expr {max([$left_box yMin], [$right_box yMin]) - $halo}]
-    set y2 [expr {[$core_box yMax] - $kept_rows * [ord::microns_to_dbu $row_height]}]
+    set y1 [expr {max([$left_box yMin], [$right_box yMin]) - $halo_dbu}]
+    set y2 [$core_box yMax]
   } else {
     set y1 [$core_box yMin]
-    set y2 [expr {min([$left_box yMax], [$right_box yMax]) + $halo}]
+    set y2 [expr {min([$left_box yMax], [$right_box yMax]) + $halo_dbu}]
   }
-  set x1 [expr {[$left_box xMax] + $halo}]
-  set x2 [expr {[$right_box xMin] - $halo}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    lassign [$row getOrigin] origin_x origin_y
-    set name [$row getName]
-    set orient [$row getOrient]
-    set direction [$row getDirection]
-    set sites [$row getSiteCount]
-    odb::dbRow_destroy $row
-    set west_sites [expr {max(0, ($x1 - $origin_x) / $site_width)}]
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $west_sites $site_width
-    }
-    set east_start [expr {$origin_x + $site_width * int(ceil(double($x2 - $origin_x) / $site_width))}]
-    set east_sites [expr {$sites - ($east_start - $origin_x) / $site_width}]
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient $direction $east_sites $site_width
-    }
-  }
+  set blockage [odb::dbBlockage_create $block [expr {[$left_box xMax] + $halo_dbu}] $y1 \
+    [expr {[$right_box xMin] - $halo_dbu}] $y2]
+  $blockage setSoft
 }
-cut_channel [dict get $memories cluster0] [dict get $memories cluster1] north
-cut_channel [dict get $memories cluster1] [dict get $memories search] north $register_rows
-cut_channel [dict get $memories cluster3] [dict get $memories head] south
-
-# PLACEMENT REGIONS
-# Each cluster's read registers, window, multipliers and lane sums are held in a region along its history
-# macro's pin edge, so that its gated clock tree spans one macro width and not the band. The cells are found
-# from the hierarchy: the unit's registers by name, and the logic that only they read, traced back to the
-# nearest register. A cluster's region takes the macro's width, and its depth follows from that cell area at
-# region_utilization, which leaves room for the repair and clock buffers that come later.
-# Regions with groups are the mechanism because this OpenROAD's global placer holds a group inside its region
-# as a hard bound. The detailed placer would treat the same region as a fence for every later buffer, so the
-# global placement stage removes the regions once it has placed their cells, and legalization then moves them
-# only locally.
-set region_utilization 0.50
-
-proc cell_area_um2 {inst} {
-  set master [$inst getMaster]
-  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-
-proc sequential {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} { return 1 }
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "CLOCK"} { return 1 }
-  }
-  return 0
-}
-
-# Registers whose names start with one of the prefixes, and the combinational cells in their fan-in that
-# reach registers of these prefixes only, as a dict of cell name and instance.
-proc unit_cells {prefixes} {
-  global block
-  set members [dict create]
-  foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    foreach prefix $prefixes {
-      if {[string first $prefix $name] == 0 && ![[$inst getMaster] isBlock]} { dict set members [$inst getName] $inst }
-    }
-  }
-  set stack [dict values $members]
-  set visited [dict create]
-  while {[llength $stack]} {
-    set inst [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set source [$driver getInst]
-      if {[dict exists $visited [$source getName]] || [dict exists $members [$source getName]] || [sequential $source]} continue
-      dict set visited [$source getName] 1
-      set exclusive 1
-      foreach output [$source getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isOutputSignal]} continue
-          set reader [$load getInst]
-          if {![dict exists $members [$reader getName]] && [sequential $reader]} { set exclusive 0 }
-        }
-      }
-      if {$exclusive} {
-        dict set members [$source getName] $source
-        lappend stack $source
-      }
-    }
-  }
-  return $members
-}
-
-proc add_region {name box members} {
-  global block region_file
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
-  set group [odb::dbGroup_create $region $name]
-  set area 0.0
-  foreach inst [dict values $members] {
-    $group addInst $inst
-    set area [expr {$area + [cell_area_um2 $inst]}]
-  }
-  lassign $box x1 y1 x2 y2
-  puts $region_file [join [concat $name $box] ,]
-  puts [format "region %-18s %5d cells %8.0f um2 in %7.2f x %6.2f um at (%7.2f, %7.2f), %4.1f%%" $name \
-    [dict size $members] $area [expr {$x2 - $x1}] [expr {$y2 - $y1}] $x1 $y1 [expr {100 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
-}
-
-file mkdir $build_dir/reports
-set region_file [open $build_dir/reports/regions.csv w]
-puts $region_file "name,x1,y1,x2,y2"
-proc area_of {members} {
-  set area 0.0
-  foreach inst [dict values $members] { set area [expr {$area + [cell_area_um2 $inst]}] }
-  return $area
-}
-
-foreach index {0 1 2 3} {
-  set members [unit_cells [list "gen_cluster\[$index\]."]]
-  set macro_box [[dict get $memories cluster$index] getBBox]
-  set x1 [ord::dbu_to_microns [$macro_box xMin]]
-  set x2 [ord::dbu_to_microns [$macro_box xMax]]
-  set depth [expr {$row_height * ceil([area_of $members] / $region_utilization / ($x2 - $x1) / $row_height)}]
-  if {$index < 2} {
-    set y2 [snap [expr {[ord::dbu_to_microns [$macro_box yMin]] - $macro_halo}] $core_lly $row_height floor]
-    set y1 [expr {$y2 - $depth}]
-  } else {
-    set y1 [snap [expr {[ord::dbu_to_microns [$macro_box yMax]] + $macro_halo}] $core_lly $row_height ceil]
-    set y2 [expr {$y1 + $depth}]
-  }
-  add_region cluster$index [list $x1 $y1 $x2 $y2] $members
-  dict set cluster_boxes $index [list $x1 $y1 $x2 $y2]
-}
-
-# The strip between the north and south cluster regions carries the data from the AFE at the west edge to the
-# FFT port at the east edge. The front end (AFE capture, adc reset synchronizer and half-band decimator) holds
-# the strip's west end at the AFE pins, and the crossing FIFO follows east of the gap between clusters 0 and 1,
-# so that the adc clock tree spans the strip's west half only. Each pair sum stands in that gap, on its own
-# side of the strip, and the echo sum, subtractor and LMS tracker follow the FIFO at the band's centre, equally
-# far from the four clusters whose coefficients the tracker writes. Each of these regions takes its width or
-# depth from its cells' area at region_utilization, except the front end, which is packed to the placement
-# density because the strip is its only room at the AFE pins.
-set front_end_utilization 0.55
-set strip_y1 [lindex [dict get $cluster_boxes 2] 3]
-set strip_y2 [lindex [dict get $cluster_boxes 0] 1]
-set strip_height [expr {$strip_y2 - $strip_y1}]
-
-set members [unit_cells {u_afe_capture. u_rst_sync_adc. u_hb_decim.}]
-set width [snap [expr {[area_of $members] / $front_end_utilization / $strip_height}] $core_llx $site_width ceil]
-set front_end_x2 [expr {$core_llx + $width}]
-add_region front_end [list $core_llx $strip_y1 $front_end_x2 $strip_y2] $members
-
-set gap_x1 [expr {max([lindex [dict get $cluster_boxes 0] 2], $front_end_x2)}]
-set gap_x2 [lindex [dict get $cluster_boxes 1] 0]
-foreach unit {pair_sum_north pair_sum_south} {
-  set members [unit_cells [list u_$unit.]]
-  set depth [expr {$row_height * ceil([area_of $members] / $region_utilization / ($gap_x2 - $gap_x1) / $row_height)}]
-  if {$unit eq "pair_sum_north"} {
-    set box [list $gap_x1 [expr {$strip_y2 - $depth}] $gap_x2 $strip_y2]
-  } else {
-    set box [list $gap_x1 $strip_y1 $gap_x2 [expr {$strip_y1 + $depth}]]
-  }
-  add_region $unit $box $members
-}
-
-set members [unit_cells {u_cdc_fifo.}]
-set width [snap [expr {[area_of $members] / $region_utilization / $strip_height}] $core_llx $site_width ceil]
-set fifo_x2 [expr {$gap_x2 + $width}]
-add_region fifo [list $gap_x2 $strip_y1 $fifo_x2 $strip_y2] $members
-
-set members [unit_cells {u_echo_sum. u_err_sub. u_lms_tracker.}]
-set width [snap [expr {[area_of $members] / $region_utilization / $strip_height}] $core_llx $site_width ceil]
-set centre_x1 [expr {max($fifo_x2, [snap [expr {($core_llx + $core_urx - $width) / 2}] $core_llx $site_width floor])}]
-add_region centre [list $centre_x1 $strip_y1 [expr {$centre_x1 + $width}] $strip_y2] $members
-
-# The rank engine stands between the rank memory's pin edge and the search history, so that its write data
-# and address reach the pins without crossing the memory, over which only TopMetal1 runs north to south.
-set members [unit_cells {u_rank_engine.}]
-set rank_box [$rank getBBox]
-set gap_y1 [snap [expr {[ord::dbu_to_microns [$rank_box yMax]] + $macro_halo}] $core_lly $row_height ceil]
-set gap_y2 [snap [expr {$north_bottom - $macro_halo}] $core_lly $row_height floor]
-set width [snap [expr {[area_of $members] / $region_utilization / ($gap_y2 - $gap_y1)}] $core_llx $site_width ceil]
-set rank_x1 [ord::dbu_to_microns [$rank_box xMin]]
-add_region rank_engine [list $rank_x1 $gap_y1 [expr {min($rank_x1 + $width, [ord::dbu_to_microns [$rank_box xMax]])}] $gap_y2] $members
-
-close $region_file
+block_channel [dict get $memories cluster0] [dict get $memories cluster1] north
+block_channel [dict get $memories cluster1] [dict get $memories search] north
+block_channel [dict get $memories cluster3] [dict get $memories head] south
 
 # PINS
 source [file dirname [info script]]/pins.tcl

@@ -35,8 +35,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-reserve_top_metal_over u_rank_engine.u_rank.u_ram
-
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 

@@ -24,8 +24,4 @@ set net [$block findNet VDD]
 set swire [odb::dbSWire_create $net ROUTED]
 odb::dbSBox_create $swire [$tech findLayer TopMetal2] 100000 100000 2000000 105000 STRIPE
 
-# A row in the north channel between clusters 0 and 1, which takes no logic
-set site [[lindex [$block getRows] 0] getSite]
-odb::dbRow_create $block channel_row $site 720000 1400040 R0 HORIZONTAL 100 [$site getWidth]
-
 write_db $::env(BAD_OUTPUT)
