@@ -88,7 +88,7 @@ rxfe4-check-clusters-bad: $(RXFE4_SRC)/patched
 
 # RELEASE DEFS
 # rxfe4 shares the release flow scripts, so the final DEFs of release 1.0 and 1.1 are held to the checksums of
-# their signed-off runs.
+# their signed-off runs, and rxfe4's to that of release 2.0.
 RELEASE_DEF_SUMS := signoff/release_defs.md5
 
 .PHONY: check-release-defs check-release-defs-bad
@@ -96,10 +96,10 @@ check-release-defs:
 	md5sum $$(awk '{ print $$2 }' $(RELEASE_DEF_SUMS))
 	md5sum --check --strict $(RELEASE_DEF_SUMS)
 
-# Every digit of both checksums set to zero must fail on both files.
+# Every digit of every checksum set to zero must fail on every file.
 check-release-defs-bad:
 	@mkdir -p $(RXFE4_CHECKS_DIR)
 	awk '{ gsub(/[0-9a-f]/, "0", $$1); print $$1 "  " $$2 }' $(RELEASE_DEF_SUMS) > $(RXFE4_CHECKS_DIR)/release_defs_bad.md5
 	! md5sum --check --strict $(RXFE4_CHECKS_DIR)/release_defs_bad.md5 > $(RXFE4_CHECKS_DIR)/release_defs_bad.txt 2>&1
-	test "$$(grep -c ': FAILED$$' $(RXFE4_CHECKS_DIR)/release_defs_bad.txt)" = 2
+	test "$$(grep -c ': FAILED$$' $(RXFE4_CHECKS_DIR)/release_defs_bad.txt)" = "$$(wc -l < $(RELEASE_DEF_SUMS))"
 	@cat $(RXFE4_CHECKS_DIR)/release_defs_bad.txt
