@@ -954,76 +954,9 @@ at this width, so the head memory stands in the south row.
   clusters 2 and 3, which is left open for the reference registers.
 * AFE pins on the west edge of the band, FFT pins on the east edge above the
   head memory.
-* Halos of 10 um without rows around every macro. The two north channels and
-  the south channel between cluster 3 and the head memory have no rows, apart
-  from ten along the die edge in the register port's channel for its port
-  buffers and clock multiplexer. A soft blockage, as in ``rxfe``, is counted by
-  the global placer as fixed area inside every placement region below.
+* Halos of 10 um without rows around every macro. Soft blockages fill the two
+  north channels and the south channel between cluster 3 and the head memory.
 * The grid, its layers and the layer rules are those of ``rxfe``.
-
-Placement regions
-~~~~~~~~~~~~~~~~~
-
-The band is laid out along the data flow by placement regions. Each cluster's
-read registers, window, multipliers and lane sums are held in a region along
-its history macro's pin edge, so that the cluster's gated clock tree spans one
-macro width. The 291 um strip between the north and south cluster regions
-carries the data from the AFE pins at the west edge to the FFT pins at the east
-edge:
-
-::
-
-   north   [ cluster 0 region ][gap][ cluster 1 region ]    [rank engine] search, register file
-   strip   front end        [pair N][ FIFO ][ centre ]      window
-                            [pair S]
-   south   [ cluster 2 region ][gap][ cluster 3 region ]    window, head
-
-A unit's cells are its registers, found by name, and the combinational cells
-whose outputs reach only that unit's registers, found by tracing back to the
-nearest register. A region is sized from that cell area: a cluster region is
-one macro wide and deep enough for 50% fill (272 um), the front end fills the
-strip's west end at 55% because it has no other room at the AFE pins, and the
-others are 50% full.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Units
-     - Place
-   * - cluster 0 to 3
-     - ``gen_cluster[i]``
-     - along the macro's pin edge, the macro's width
-   * - front end
-     - ``u_afe_capture``, ``u_rst_sync_adc``, ``u_hb_decim``
-     - west end of the strip
-   * - FIFO
-     - ``u_cdc_fifo``
-     - east of the gap between clusters 0 and 1, so that the adc domain stays
-       in the strip's west half
-   * - pair sums
-     - ``u_pair_sum_north``, ``u_pair_sum_south``
-     - in the gap between their two clusters, on their side of the strip
-   * - centre
-     - ``u_echo_sum``, ``u_err_sub``, ``u_lms_tracker``
-     - the band's centre, equally far from the four clusters whose
-       coefficients the tracker writes
-   * - rank engine
-     - ``u_rank_engine``
-     - between the rank memory's pin edge and the search history, so that
-       its write data and address reach the pins without crossing the memory
-
-The search, register file, configuration interface and window are placed
-freely in the east third of the band. The global placer holds a
-region's group inside it as a hard bound. The detailed placer would treat the
-same region as a fence for every cell outside the group, including every later
-repair and clock buffer, so the regions are removed once global placement has
-placed their cells, and legalization moves those only locally. With regions
-the installed placer's timing-driven mode stopped (RSZ-2008), so ``rxfe4``'s
-global placement is not timing-driven. Setup repair on this placement strings
-``rebuffer`` buffers in chains of up to 45 ``sg13g2_buf_1``, so after every
-setup repair the chains of three or more are removed and the repair runs again
-without buffering (run record rxfe4 place 2).
 
 Clocks
 ~~~~~~
@@ -1043,33 +976,25 @@ larger die:
   (clusters 0 to 3, register file, search), each ending in a tap beside its
   gate, and two half-trunks that end at x 705 and x 1,805 um.
 * Twelve region taps, six across and two high, take the other core
-  registers. The small gates (LMS, rank engine) hang on the half-trunk of
-  their side.
-* Below every tap, every unit clock gate and the adc tap, the tree is built by
-  the script at the least depth that the fanout limit of 8 allows: the sinks
-  in groups of at most eight, each group found by halving its part of the die
-  along the longer side, an ``sg13g2_buf_8`` at each group's centre, and
-  ``sg13g2_buf_16`` groups of those again until eight or fewer remain for the
-  tap. A clock gate drives its tree through an ``sg13g2_buf_16`` beside it. A
-  cluster's 454 gated registers stand in its region, so its tree is three
-  buffers deep. Only the register port's clock is left to clock tree
-  synthesis. On the same placement the tree builder's H-trees took four levels
-  below a cluster gate and five below the east region taps, whose latest sinks
-  then set the insertion at 2.544 ns.
-* Balance buffers follow at the roots of early branches.
-* An SRAM clock pin joins its tree one level above the leaves, and then moves
-  up to the net above its earliest read register where that has room, so it
-  leads its read registers without delay buffers. The func ECO adds a buffer
-  to an SRAM clock only while the pin stays ahead of its earliest read
-  register, because one buffer adds 0.15 to 0.18 ns.
+  registers. With four columns, as in ``rxfe``, the leaves of the east regions
+  spread over 0.5 ns. The small gates (LMS, rank engine) hang on the half-trunk
+  of their side.
+* Clock tree synthesis builds only the leaves (clusters of eight within
+  100 um, ``sg13g2_buf_4`` and ``sg13g2_buf_8``, 200 um between buffers), and
+  30 balance buffers follow.
+* Each of the 13 SRAM clock pins moves to the leaf buffer one level above its
+  earliest read register, so it leads its read registers without delay
+  buffers. On the first full pass every SRAM clock leads its read registers
+  by 0.04 to 0.15 ns. The func ECO adds a buffer to an SRAM clock only while
+  the pin stays ahead of its earliest read register, because one buffer adds
+  0.15 to 0.18 ns.
 * In shift ``scan_clk`` runs from the north centre to the adc OCC at the west
   edge on three placed trunk stages along the band, and on two to the
   register port's clock multiplexer in the east channel (Design review, D3).
   The adc domain already arrives 0.15 ns after the core in shift, so
   ``cts_shift`` adds no balance buffer on its line, against two in ``rxfe``,
   and seven on the register port's.
-* The adc domain's tap stands at the centroid of its sinks, which the front
-  end and FIFO regions keep in the strip's west half.
+* The adc domain's functional tree is that of ``rxfe``.
 
 Path to the latest core sink (a product register of cluster 1) in func at the
 slow corner, with the slow SPEF and the 5% late derate, on the final database
