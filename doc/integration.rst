@@ -438,11 +438,10 @@ Four-cluster derivative rxfe4
 ports, port timing, registers and resets are those of ``rxfe`` with release
 1.1, apart from the items in the interface document (Four-cluster derivative
 rxfe4), and the chip places, supplies, clocks and tests it as above. This
-section lists what differs. The figures are from run rxfe4-route-1, the first
-full pass (run record rxfe4 route 1). ``rxfe4`` will be placed and routed
-again before its release, and the tables taken from the views are then printed
-anew from the new views by ``make rxfe4-view-figures``
-(``scripts/view_figures.py``). Each of them names its run in the title.
+section lists what differs. Release 2.0 ships the database of run
+rxfe4-route-1 (run record rxfe4 route 1), and the figures are from it. The
+tables taken from the views are printed by ``make rxfe4-view-figures``
+(``scripts/view_figures.py``), and each names its run in the title.
 
 Views
 ~~~~~

@@ -487,3 +487,15 @@ on the final database, aspect 1.492). ``make rxfe4-checks-bad`` feeds each
 check its bad input for ``rxfe4``: two swapped scan inputs, the release's
 stitch report, an OCC select that follows ``scan_en``, an ``fft_valid``
 without reset and a placed database with ideal clocks must all fail.
+
+The top refuses any cluster count but four at elaboration. ``make
+rxfe4-check-clusters`` elaborates it with slang, as synthesis does, at four
+clusters, and ``make rxfe4-check-clusters-bad`` must see three stopped by the
+top's ``$fatal``; both run in CI. The synthesis netlist with the check equals
+the one without it, apart from the build folder's path in the source
+attributes. The hand-off views of ``rxfe4`` are checked as those of ``rxfe``
+(integration notes, Four-cluster derivative rxfe4), and ``make
+rxfe4-check-views-bad`` feeds each view check its bad input: a GDS with a
+missing and an empty SRAM, two copies overlapping and one in R90, a pin moved
+off its edge, a stale SDC, a TopMetal2 strap, and an abstract with
+``clk_core`` moved 400 um west and ``scan_clk`` on Metal2.

@@ -174,6 +174,28 @@ corner. A dash means the stage was not reached.
      - 44,521
      - 794,840
      - `rxfe4 route 1 <rxfe4_route_1.rst>`_
+   * - rxfe4-place-2
+     - f78f67b (G), 67f1b7e (H)
+     - rxfe4 placement with regions and global-route trial, attempts A to H
+     - +0.093 (G), +0.028 (H)
+     - 0
+     - -0.50 (G), -0.48 (H), ideal clocks
+     - 0
+     - -
+     - 44,521
+     - 762,536 (H)
+     - `rxfe4 place 2 <rxfe4_place_2.rst>`_
+   * - rxfe4-route-2
+     - f78f67b, 67f1b7e, 9e84fd6 (attempts 2 to 4)
+     - rxfe4 to GDS, own measurements only; setup missed after the ECO rounds
+     - -0.026, -0.059, -0.402
+     - -0.12, -0.08, -1.57
+     - +0.074, +0.080, +0.075
+     - 0
+     - 0
+     - 44,521
+     - 797,848 (2), 800,479 (4)
+     - `rxfe4 route 2 <rxfe4_route_2.rst>`_
    * - release-2.0-part-1
      - a1b0ca1 (clean checkout, make signoff)
      - GDS of every level, SIGNOFF PASS for rxfe, rxfe-eco1 and rxfe4

@@ -6,11 +6,14 @@ outline. Its aim was to hold each cluster's read registers, window,
 multipliers and lane sums beside its history macro's pin edge, so that the
 cluster's gated clock tree spans one macro width instead of the band. All
 attempts ran with eight threads in ``build/rxfe4/flow`` and were judged at
-placement and at the global-route trial before any clock tree.
+placement and at the global-route trial before any clock tree. The placement
+met its aims, but none of the routed passes built on it closed setup (run
+record rxfe4 route 2), so release 2.0 keeps the placement of run rxfe4-place.
+The scripts are in the history at commits 7d73c3d, f78f67b and 67f1b7e.
 
 .. image:: rxfe4_place_2.png
 
-*rxfe4-place-2, placed database, flow of commit f78f67b. The outlines
+*rxfe4-place-2, attempt G, placed database, flow of commit f78f67b. The outlines
 are the placement regions; the regions are removed after global placement, so
 the cells shown are where legalization left them.*
 
@@ -57,6 +60,11 @@ the installed global placer keeps as a hard bound.
      - 3,104
      - 40,407
      - 277.92 x 291.06, band centre
+     - 50%
+   * - rank engine (attempt H)
+     - 1,241
+     - 18,305
+     - 285.12 x 128.52, between the rank memory and the search history
      - 50%
 
 The strip is the 291 um between the north and south cluster regions. It
@@ -110,16 +118,21 @@ Attempts
        in shift, over the 2.7 ns limit
      - The FIFO's 272 adc registers stood at x 726 to 1,555 um and widened
        the adc tree. The FIFO got its region beside the front end.
-   * - G: FIFO region (this run)
+   * - G: FIFO region
      - setup +0.093 ns in func and capture, +1.921 ns in shift; 254
        ``rebuffer`` cells in chains removed
-     - kept
+     - routed as attempts 1 and 2 of run record rxfe4 route 2
+   * - H: rank engine region on the rank memory's pin side
+     - setup +0.028 ns in func and capture, +1.074 ns in shift; 265
+       ``rebuffer`` cells in chains removed
+     - routed as attempts 3 and 4; the search history's pin edge now carries
+       39.6% of Metal2 (18.9% in G)
 
 Timing
 ------
 
-Slow corner, ideal clocks, the wire values of the ``rxfe4`` estimate
-(``flow/rxfe4/layer_rc.tcl``):
+Attempt G, slow corner, ideal clocks, the wire values of the ``rxfe4``
+estimate (``flow/rxfe4/layer_rc.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -169,9 +182,9 @@ Register centroids and spans after legalization, in um:
 Global route
 ------------
 
-The trial routes the placed database with the route stage's layers and
-adjustments: 0 overflow on every layer, 3.77 m of wire against 3.46 m in run
-rxfe4-place.
+The trial routes the placed database of attempt G with the route stage's
+layers and adjustments: 0 overflow on every layer, 3.77 m of wire against
+3.46 m in run rxfe4-place (3.97 m in attempt H).
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +222,7 @@ The band as a whole is less crowded, but the clusters' own areas carry more,
 because each cluster's wiring now stays within one macro width. The aim of a
 table no worse than run rxfe4-place is missed in the cluster regions. We
 judged that acceptable for detailed routing at this reading, with every gcell
-under capacity, and detailed routing then converged in 6 iterations (run
+under capacity, and detailed routing then converged in 5 to 6 iterations (run
 record rxfe4 route 2).
 
 Not checked here

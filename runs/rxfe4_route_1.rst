@@ -179,3 +179,7 @@ Not run here
 
 The hand-off views of ``rxfe4`` (LEF, Liberty, SDC) and the stricter antenna
 deck were not run. They come with the release of ``rxfe4``.
+
+Both were run on this database later, when it became release 2.0: the views
+pass their checks with the copies in R0 and MX, and the stricter deck found no
+item (integration notes, Four-cluster derivative rxfe4).
