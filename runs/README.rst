@@ -207,3 +207,14 @@ corner. A dash means the stage was not reached.
      - 44,521 (rxfe4)
      - 794,840 (rxfe4)
      - `rxfe4 route 1 <rxfe4_route_1.rst>`_
+   * - release-2.0
+     - 1910f77 (clean checkout, make signoff)
+     - GDS of every level, SIGNOFF PASS for rxfe, rxfe-eco1 and rxfe4, final DEFs of releases 1.0, 1.1 and 2.0 unchanged
+     - +0.130 (rxfe4)
+     - 0
+     - +0.080 (rxfe4)
+     - 0
+     - 0
+     - 44,521 (rxfe4)
+     - 794,840 (rxfe4)
+     - `rxfe4 route 1 <rxfe4_route_1.rst>`_, `rxfe4 route 2 <rxfe4_route_2.rst>`_

@@ -19,7 +19,15 @@ memories of clusters 0 and 1 and of the search along the north edge, of
 clusters 2 and 3 and the extension head along the south edge, the rank memory
 in the band.*
 
-**Status: release 2.0, signed off.** CLEAN_RUN_TEXT
+**Status: release 2.0, signed off.** One `make signoff` from a clean checkout
+of commit 1910f77 (84 minutes on 15 cores) rebuilt all three levels and gave
+SIGNOFF PASS for `rxfe` (29 passed), `rxfe-eco1` (30 passed) and `rxfe4` (29
+passed). `lock` was not applicable there, because that checkout had no lock
+folder beside it; it passed for all three in the development checkout. The
+project's own checks on the ECO and `rxfe4` databases, the views of both
+blocks with their checks and bad inputs, and the final DEFs of releases 1.0,
+1.1 and 2.0 against their checksums (1d34be9f, 519f9694, f5c92a18) all passed.
+Later commits change documents only. Nothing is pending.
 
 Release 2.0 adds to the first pass of `rxfe4`:
 
