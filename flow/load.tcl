@@ -2,6 +2,16 @@ set_thread_count 8
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build_dir $::env(FLOW_BUILD)
 
+# VARIANT SETTINGS
+# A variant's flow names a settings file. Without one, every script keeps the derivative's own behaviour.
+array set flow_settings {}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }
+
+proc setting {name default} {
+  if {[info exists ::flow_settings($name)]} { return $::flow_settings($name) }
+  return $default
+}
+
 # LIBRARIES
 # A timing view is written with its own corner alone loaded, because with several the fast view gets the
 # slow corner's clock-to-output.

@@ -1,11 +1,18 @@
 # RXFE4: FOUR-CLUSTER DERIVATIVE
 # The release sources stay as they are. Make copies them, applies the release 1.1 patch and then the derivative's
 # own change set, and builds rxfe4 from that copy in its own folders.
-RXFE4_BUILD := build/rxfe4
+# A variant sets the build folder, the design file, its own patches after the derivative's and a settings file that
+# the stage scripts read (mk/rxfe4_lp.mk).
+RXFE4_BUILD ?= build/rxfe4
 RXFE4_SRC := $(RXFE4_BUILD)/src
+RXFE4_DESIGN ?= rxfe4/design.json
 RXFE4_PATCH := rxfe4/rxfe4.patch
-RXFE4_RTL_FILES = $(addprefix $(abspath $(RXFE4_BUILD))/,$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("rxfe4/design.json"))["files"]))' | sed 's#build/rxfe4/##g'))
+RXFE4_VARIANT_PATCHES ?=
+RXFE4_SETTINGS ?=
+RXFE4_RTL_FILES = $(addprefix $(abspath $(RXFE4_BUILD))/,$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(RXFE4_DESIGN)"))["files"]))' | sed 's#$(RXFE4_BUILD)/##g'))
 RXFE4_FLOW := $(RXFE4_BUILD)/flow
+RXFE4_SIGNOFF ?= signoff/rxfe4.toml
+RXFE4_LEVEL ?= rxfe4
 RXFE4_NETLIST := $(RXFE4_FLOW)/orfs/results/ihp-sg13g2/rxfe4/base/1_2_yosys.v
 
 .PHONY: rxfe4-src rxfe4-synth rxfe4-cases
@@ -13,7 +20,7 @@ rxfe4-src: $(RXFE4_SRC)/patched
 rxfe4-synth: $(RXFE4_FLOW)/1_synth.v
 
 # PATCHED COPY
-$(RXFE4_BUILD)/src.sum: $(ECO_PATCH) $(RXFE4_PATCH) $(ECO_BASE_FILES) FORCE
+$(RXFE4_BUILD)/src.sum: $(ECO_PATCH) $(RXFE4_PATCH) $(RXFE4_VARIANT_PATCHES) $(ECO_BASE_FILES) FORCE
 	$(hash_inputs)
 
 $(RXFE4_SRC)/patched: $(RXFE4_BUILD)/src.sum
@@ -22,6 +29,7 @@ $(RXFE4_SRC)/patched: $(RXFE4_BUILD)/src.sum
 	cp -r rtl tb model $(RXFE4_SRC)/
 	patch -s -p1 -d $(RXFE4_SRC) < $(ECO_PATCH)
 	patch -s -p1 -d $(RXFE4_SRC) < $(RXFE4_PATCH)
+	for variant_patch in $(RXFE4_VARIANT_PATCHES); do patch -s -p1 -d $(RXFE4_SRC) < $$variant_patch || exit 1; done
 	touch $@
 
 $(RXFE4_RTL_FILES): $(RXFE4_SRC)/patched ;
@@ -47,7 +55,7 @@ $(RXFE4_FLOW)/1_synth.v: $(RXFE4_FLOW)/synth.sum
 # The release's stage scripts, with the build folder, netlist and top set to rxfe4's. Floorplan and pins have
 # scripts of their own in flow/rxfe4.
 RXFE4_STAGE_ENV := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) NETLIST=$(abspath $(RXFE4_FLOW))/1_synth.v DESIGN_NAME=rxfe4 \
-  PORT_BUFFER_SCRIPT=flow/rxfe4/port_buffers.tcl
+  PORT_BUFFER_SCRIPT=flow/rxfe4/port_buffers.tcl $(if $(RXFE4_SETTINGS),FLOW_SETTINGS=$(abspath $(RXFE4_SETTINGS)))
 
 # Layer and wire values of the wire estimate, fitted to rxfe4's own extraction (make rxfe4-layer-rc). The
 # placement timing, the global-route trial and the comparison with extraction read them, so that an idea is
@@ -66,7 +74,7 @@ rxfe4-place: $(RXFE4_FLOW)/place.odb
 
 # $(1) stage, $(2) script, $(3) inputs besides the script and flow/load.tcl, $(4) environment
 define rxfe4_stage
-$(RXFE4_FLOW)/$(1).sum: $(2) $(3) flow/load.tcl FORCE
+$(RXFE4_FLOW)/$(1).sum: $(2) $(3) flow/load.tcl $(RXFE4_SETTINGS) FORCE
 	$$(hash_inputs)
 
 $(RXFE4_FLOW)/$(1).odb: $(RXFE4_FLOW)/$(1).sum
@@ -119,7 +127,7 @@ rxfe4-ci-flow: $(RXFE4_FLOW)/scan_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py $(RXFE4_FLOW)/scan_stitch.odb
 
 rxfe4-early: rxfe4-ci-flow
-	signoff run signoff/rxfe4.toml --early $(RXFE4_FLOW)/scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/rxfe4-early
+	signoff run $(RXFE4_SIGNOFF) --early $(RXFE4_FLOW)/scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/$(RXFE4_LEVEL)-early
 
 rxfe4-check-floorplan-place: $(RXFE4_FLOW)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $<

@@ -2,7 +2,8 @@
 # The release's scripts with the build folder set to rxfe4's. The clock tree has scripts of its own for the
 # clock pins at the middle of the north edge, and route and ECO have copies whose antenna repair may add
 # diodes on the port and trunk nets.
-RXFE4_OPENROAD := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) DESIGN_NAME=rxfe4 $(OPENROAD)
+RXFE4_OPENROAD := FLOW_BUILD=$(abspath $(RXFE4_FLOW)) DESIGN_NAME=rxfe4 $(if $(RXFE4_SETTINGS),FLOW_SETTINGS=$(abspath $(RXFE4_SETTINGS))) \
+  $(OPENROAD)
 RXFE4_ROUTE_STATUS ?= $(RXFE4_FLOW)/route_status.txt
 RXFE4_MODES := func shift capture
 
@@ -20,7 +21,7 @@ rxfe4-picture: $(RXFE4_FLOW)/final.png
 # $(1) stage, $(2) inputs, $(3) script, $(4) environment. Each stage adds a line with its figures from its
 # log to the status file.
 define rxfe4_route_stage
-$(RXFE4_FLOW)/$(1).sum: $(2) $(3) flow/load.tcl FORCE
+$(RXFE4_FLOW)/$(1).sum: $(2) $(3) flow/load.tcl $(RXFE4_SETTINGS) FORCE
 	$$(hash_inputs)
 
 $(RXFE4_FLOW)/$(1).odb: $(RXFE4_FLOW)/$(1).sum

@@ -1,0 +1,11 @@
+# RXFE4-LP: LOW-POWER VARIANT
+# The derivative's rules run again in a make of their own with the variant's build folder, design file, patch
+# and settings, so that rxfe4's own folders and outputs stay as they are. A target rxfe4-lp-NAME is rxfe4-NAME
+# on the variant.
+RXFE4_LP_BUILD := build/rxfe4_lp
+RXFE4_LP_VARS := RXFE4_BUILD=$(RXFE4_LP_BUILD) RXFE4_DESIGN=rxfe4/design_lp.json \
+  RXFE4_VARIANT_PATCHES=rxfe4/rxfe4_lp.patch RXFE4_SETTINGS=flow/rxfe4_lp/settings.tcl \
+  RXFE4_SIGNOFF=signoff/rxfe4_lp.toml RXFE4_LEVEL=rxfe4-lp
+
+rxfe4-lp-%: FORCE
+	$(MAKE) rxfe4-$* $(RXFE4_LP_VARS)
