@@ -499,3 +499,52 @@ rxfe4-check-views-bad`` feeds each view check its bad input: a GDS with a
 missing and an empty SRAM, two copies overlapping and one in R90, a pin moved
 off its edge, a stale SDC, a TopMetal2 strap, and an abstract with
 ``clk_core`` moved 400 um west and ``scan_clk`` on Metal2.
+
+Low-power variant rxfe4-lp
+--------------------------
+
+The variant must drop into the chip in place of release 2.0, so its views are
+compared with release 2.0's in ``build/rxfe4/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Compares
+     - Fails on
+   * - ``rxfe4-lp-compare-abstract``
+     - ``rxfe4.lef`` (``scripts/compare_abstract.py``): macro, class, units,
+       size, pin names, direction and use, every rectangle of every pin with
+       its layer (the TopMetal1 straps of ``VDD`` and ``VSS`` included), and
+       the obstructions
+     - any difference, and any line that the reader does not know
+   * - ``rxfe4-lp-compare-liberty``
+     - the nine views ``rxfe4_MODE_CORNER.lib`` (``scripts/compare_liberty.py``),
+       arc by arc per pin, related pin and timing type, every point of every
+       table, and the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+       that carry each clock pin's tree
+     - a structural difference: a view missing or unreadable, a pin, bus, arc
+       or table missing or added, a direction, clock flag, unit, nominal
+       condition, template or load index changed
+
+A timing difference in the Liberty views does not fail the comparison. Every
+one is listed with its size, those over 0.10 ns are flagged, and the report
+ends with a table per mode and corner of the arcs compared, the largest
+difference and the count over 0.10 ns. The report is kept in
+``build/rxfe4_lp/compare/liberty.txt``, and the integration notes take each
+difference from it and say where the chip must balance or time again. An arc
+that moves by more than 0.10 ns is therefore a task for the chip, not a
+failure of the block. Antenna areas in the abstract and pin capacitances in
+the views are listed too, and do not fail either.
+
+Both comparisons pass on release 2.0 against itself, with no difference in
+206 pins and 269 pin shapes, and in 302 arcs (func and capture) or 319 arcs
+(shift) per corner. ``make rxfe4-lp-compare-abstract-bad`` must see three
+differences named in an abstract with ``clk_core`` moved one TopMetal1 pitch
+east, ``cfg_ack`` on Metal3 and one ``VDD`` strap narrowed from 2.2 to
+1.8 um, and a parse failure on an unknown pin statement. ``make
+rxfe4-lp-compare-liberty-bad`` must see ``clk_core``'s latest clock tree path
+0.163 ns earlier in func at the slow corner flagged over 0.10 ns and a
+clock-to-output 0.040 ns later listed without a flag, with the comparison
+passing, and then a removed pin, a missing view and a view cut short failing
+it.

@@ -150,6 +150,7 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make own-checks` | scan shift simulation, OCC simulation (RTL and gate level, slow and fast), four-state reset run, TopMetal2 spacing, clock insertion and skew per mode and corner, floorplan and scan targets |
 | `make views` | GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF and SDC of release 1.1 in `build/views/`, with their checks |
 | `make rxfe4-views` | the same views of `rxfe4` from its finished run in `build/rxfe4/views/`, with their checks; `make rxfe4-check-views-bad` shows each check failing on its bad input |
+| `make rxfe4-lp-compare-abstract`, `make rxfe4-lp-compare-liberty` | the abstract and the Liberty views of `rxfe4-lp` in `build/rxfe4_lp/views/` against those of release 2.0 in `build/rxfe4/views/`; the `-bad` targets show each comparison on its bad inputs |
 | `make rxfe4-antenna-strict` | the stricter copy of the kit's antenna deck on `rxfe4`'s GDS (about 12 minutes), failing on a ratio over 1.1 times its limit |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
