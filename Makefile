@@ -157,15 +157,16 @@ include mk/rxfe4_lp.mk
 include mk/rxfe4_compare.mk
 
 # The whole sign-off from a clean checkout: every level from synthesis to GDS (release 1.0, the ECO of release 1.1
-# on its database, and rxfe4), the signoff command on each, the project's own checks on the ECO and rxfe4
-# databases, the hand-off views, and the final DEFs of both releases against their signed-off checksums.
+# on its database, rxfe4 and its low-power variant rxfe4-lp), the signoff command on each, the project's own checks
+# on the ECO, rxfe4 and rxfe4-lp databases, the hand-off views, the variant's views against release 2.0's, and the
+# final DEFs of the releases against their signed-off checksums.
 .PHONY: signoff own-checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
-# Two lanes share the 15 cores. The release lane builds release 1.0 and the ECO on the 8 threads of their flow and
-# then runs their two sign-offs side by side, four jobs each. The rxfe4 lane starts its flow at once on the threads
-# that its flow is set to and runs its sign-off on seven jobs, beside its views and their checks. Each lane's own
-# checks follow its sign-off. Every part writes its log to build/signoff, and the
-# logs are printed in order when both lanes have ended.
+# Three lanes share the 15 cores. The release lane builds release 1.0 and the ECO on the 8 threads of their flow and
+# then runs their two sign-offs side by side, four jobs each. The rxfe4 and rxfe4-lp lanes each start their flow at
+# once on the threads that it is set to and run their sign-off on five jobs, beside their views and their checks.
+# Each lane's own checks follow its sign-off. The variant's views are compared with rxfe4's once all lanes have
+# ended. Every part writes its log to build/signoff, and the logs are printed in order at the end.
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/parts.txt; \
 	part() { \
@@ -182,18 +183,26 @@ signoff:
 	  part eco-own-checks $(SUB_MAKE) -k eco-own-checks check-eco-patch check-eco-frozen-list; \
 	  part views $(SUB_MAKE) views ) & release_lane=$$!; \
 	( part rxfe4-flow $(SUB_MAKE) rxfe4-final; \
-	  part rxfe4 signoff run signoff/rxfe4.toml -j 7 --out build/signoff/rxfe4 & rxfe4_signoff=$$!; \
+	  part rxfe4 signoff run signoff/rxfe4.toml -j 5 --out build/signoff/rxfe4 & rxfe4_signoff=$$!; \
 	  part rxfe4-views $(SUB_MAKE) rxfe4-views rxfe4-check-views-bad; \
 	  wait $$rxfe4_signoff; \
 	  part rxfe4-own-checks $(SUB_MAKE) rxfe4-own-checks ) & rxfe4_lane=$$!; \
-	wait $$release_lane; wait $$rxfe4_lane; \
-	for name in release-flow rxfe rxfe-eco1 eco-own-checks views rxfe4-flow rxfe4 rxfe4-views rxfe4-own-checks; do \
+	( part rxfe4-lp-flow $(SUB_MAKE) rxfe4-lp-final; \
+	  part rxfe4-lp signoff run signoff/rxfe4_lp.toml -j 5 --out build/signoff/rxfe4-lp & lp_signoff=$$!; \
+	  part rxfe4-lp-views $(SUB_MAKE) rxfe4-lp-views rxfe4-lp-check-views-bad; \
+	  wait $$lp_signoff; \
+	  part rxfe4-lp-own-checks $(SUB_MAKE) rxfe4-lp-own-checks ) & lp_lane=$$!; \
+	wait $$release_lane; wait $$rxfe4_lane; wait $$lp_lane; \
+	part rxfe4-lp-compare $(SUB_MAKE) -k rxfe4-lp-compare-abstract rxfe4-lp-compare-liberty \
+	  rxfe4-lp-compare-abstract-bad rxfe4-lp-compare-liberty-bad; \
+	for name in release-flow rxfe rxfe-eco1 eco-own-checks views rxfe4-flow rxfe4 rxfe4-views rxfe4-own-checks \
+	  rxfe4-lp-flow rxfe4-lp rxfe4-lp-views rxfe4-lp-own-checks rxfe4-lp-compare; do \
 	  echo "==== $$name"; cat build/signoff/$$name.log; \
 	done; \
 	echo "==== release DEFs"; \
 	part release-defs $(SUB_MAKE) check-release-defs; cat build/signoff/release-defs.log; \
 	echo "==== parts"; cat build/signoff/parts.txt; \
-	test "$$(grep -c ': passed in ' build/signoff/parts.txt)" -eq 10
+	test "$$(grep -c ': passed in ' build/signoff/parts.txt)" -eq 15
 
 own-checks: final
 	$(MAKE) -k check-scan check-occ check-xprop check-tm2 check-clock-tree check-floorplan \

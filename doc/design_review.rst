@@ -308,3 +308,78 @@ faults were shown with a failing case, and the plan was fixed for each.
        measured in shift at both corners.
      - ``make rxfe4-own-checks`` (clock insertion and skew per domain, mode
        and corner, scan shift and OCC simulation on the routed netlist)
+
+Release 2.1
+-----------
+
+The plan for ``rxfe4-lp``, the low-power variant of ``rxfe4``, was reviewed
+from the requirements, the specification, the testbench's workload case, the
+macro Liberty and the release 2.0 run records. Five faults were shown with a
+failing case, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A 10% cut was out of reach. The history macros are written every
+       cycle and the workload's cluster reads follow, which together take
+       about 48.5 mW, and the clock pins of the registers that clock every
+       cycle about 12 mW more. Release 2.0 already gates the idle units, so
+       the cut would have to come from about 39 mW of tree, wire and logic.
+     - high
+     - The target is 94.4 mW, 5% below release 2.0's 99.354 mW. The
+       breakdown states the floors and estimates each lever before any run.
+       Writing the search history only while a sweep is armed would change
+       the search's start timing and the testbench, so it is left out.
+     - power goal of ``rxfe4-lp``, breakdown run record with the lever
+       estimates, run record of each attempt
+   * - L2
+     - Gating the search reads while no sweep is armed starves the collect
+       period, because the armed flag falls as the sweep begins, and gating
+       the rank memory between updates returns the last insertion's data to
+       register reads of the rank list.
+     - medium
+     - No macro read is narrowed. Reads stay enabled by the registered
+       cluster enable, the running sweep and the rank engine's access cycles.
+     - bench on the RTL and netlists of ``rxfe4-lp`` (search, cases and
+       register runs)
+   * - L3
+     - A new register gate whose enable is only the load condition stays
+       closed while the core reset is held from time zero, so its registers
+       keep their random start values in the gate-level runs, and the
+       coefficient reset check fails.
+     - medium
+     - Every new gate's enable includes its domain's reset, as the register
+       file's gate does.
+     - gate-level bench of ``rxfe4-lp`` from the random starts and from all
+       ones, four-state reset run on its netlist
+   * - L4
+     - Aims equal to release 2.0's own insertion and skew leave no room for
+       a smaller leaf driver: a ``sg13g2_buf_4`` in place of the latest
+       register's ``sg13g2_buf_8`` gives 2.543 ns of insertion and 0.648 ns
+       of skew, and a clock slew over the limit at the typical corner.
+     - medium
+     - Aims are setup not below +0.129 ns, hold not below +0.080 ns, core
+       skew at most 0.583 ns and core insertion at most 2.6 ns. Upper levels
+       go before leaves shrink, and every tree buffer is sized against the
+       clock slew limit with the fanout limit of 8 held by construction.
+     - clock tree check of ``rxfe4-lp`` in every mode and corner, its
+       sign-off
+   * - L5
+     - The chip balances its tree against the Liberty clock tree path of each
+       clock pin, and the port budgets count from registers inside the trees
+       that the variant rebuilds. Comparing only the abstract would leave the
+       chip off by the tree's change at ``clk_core`` and at the reference and
+       FFT interfaces.
+     - medium
+     - The Liberty views of ``rxfe4-lp`` are compared with release 2.0's arc
+       by arc, per mode and corner, aiming at 0.10 ns. The integration notes
+       give every difference and where the chip must balance or time again.
+     - ``make rxfe4-lp-compare-liberty`` and its bad inputs, the
+       integration notes' ``rxfe4-lp`` section

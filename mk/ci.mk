@@ -1,12 +1,14 @@
 # CONTINUOUS INTEGRATION
-# The signoff groups that need only the sources, on release 1.0, on the patched design of release 1.1 and on rxfe4,
-# the model's own tests, the flows through global placement with their checks in every mode, and the early sign-off
-# on each placed database. The rxfe4 flow and its early sign-off are in mk/rxfe4.mk.
+# The signoff groups that need only the sources, on release 1.0, on the patched design of release 1.1, on rxfe4 and
+# on rxfe4-lp, the model's own tests, the flows through global placement with their checks in every mode, and the
+# early sign-off on each placed database. The rxfe4 flow and its early sign-off are in mk/rxfe4.mk, and rxfe4-lp
+# runs them on the variant.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-rxfe4 ci-model ci-early
+.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-rxfe4 ci-signoff-rxfe4-lp ci-model ci-early
 
-ci: ci-model ci-signoff ci-signoff-eco ci-flow ci-early ci-signoff-rxfe4 rxfe4-ci-flow rxfe4-early
+ci: ci-model ci-signoff ci-signoff-eco ci-flow ci-early ci-signoff-rxfe4 rxfe4-ci-flow rxfe4-early ci-signoff-rxfe4-lp \
+  rxfe4-lp-ci-flow rxfe4-lp-early
 
 ci-model:
 	python3 -m pytest -q model
@@ -19,6 +21,9 @@ ci-signoff-eco: eco-src
 
 ci-signoff-rxfe4: rxfe4-src
 	signoff run signoff/rxfe4.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-rxfe4
+
+ci-signoff-rxfe4-lp: rxfe4-lp-src
+	signoff run signoff/rxfe4_lp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-rxfe4-lp
 
 ci-early: ci-flow
 	signoff run signoff/rxfe.toml --early $(FLOW_BUILD)/scan_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early

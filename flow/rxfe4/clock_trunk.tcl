@@ -38,11 +38,29 @@ add_control_branch clk_core clock_core_control $mouth_x [expr {$mouth_y - 10}]
 # UNIT CLOCK GATES
 # Each gate moves to the centroid of the registers that it clocks, so that its branch starts in their region
 # and not where the enable logic pulled it.
+# A gate clocked by another unit gate stays on that gate's tree, as one of its sinks.
+proc gate_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} { return $driver }
+    if {![string match sg13g2_buf_* $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
 set unit_gates {}
+set nested_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_occ_* [$inst getName]]} continue
   move_cell $inst {*}[centroid [sinks_of [output_net $inst]]]
-  lappend unit_gates $inst
+  set parent [gate_driver $inst]
+  if {$parent ne "NULL" && ![string match u_occ_* [$parent getName]]} {
+    lappend nested_gates $inst
+  } else {
+    lappend unit_gates $inst
+  }
 }
 
 # CORE TRUNK
@@ -175,8 +193,14 @@ foreach iterm $scan_sinks {
 # GATED AND REGISTER PORT CLOCKS
 # The tree builder makes leaves only under the nets that it is given, so the unit clock gates' outputs and
 # the register port clock join the taps.
-foreach inst $unit_gates { lappend clock_tap_nets [output_net $inst] }
+foreach inst [concat $unit_gates $nested_gates] { lappend clock_tap_nets [output_net $inst] }
 lappend clock_tap_nets [[[$block findInst u_clk_test_mux.u_mux] findITerm X] getNet]
+
+# OWN BUFFER TREES
+# A variant can build the core trees here instead of the tree builder (clock_trees own).
+if {[setting clock_trees builder] eq "own"} {
+  source [file dirname [info script]]/../rxfe4_lp/clock_trees.tcl
+}
 
 # The trunk is final: neither the tree builder nor timing repair may rebuffer or resize it. Only the tap
 # nets stay open, for the leaves. Supplies first, because global_connect skips cells marked so.
@@ -189,4 +213,4 @@ foreach inst $trunk_cells {
   lassign [cell_centre $inst] x y
   puts [format "trunk cell %-50s %-14s at (%7.1f, %7.1f) um" [$inst getName] [[$inst getMaster] getName] $x $y]
 }
-puts "clock trunk: [llength $trunk_cells] buffers, [dict size $core_taps] core taps, [llength $large_gates] gates on the centre, [llength $clock_tap_nets] nets for the leaves"
+puts "clock trunk: [llength $trunk_cells] buffers, [dict size $core_taps] core taps, [llength $large_gates] gates on the centre, [llength $nested_gates] gates below other gates, [llength $clock_tap_nets] nets for the leaves"

@@ -73,9 +73,14 @@ for {set round 0} {$round < 5} {incr round} {
     set sinks [sink_pins $root_net]
     lassign [cell_centre $root] x y
     set net [add_buffer clock_branch_delay_$branch_count [expr {$x + 5}] $y $root_net $branch_master]
+    # The buffers of the trees below the taps are dont_touch, which also bars moving their inputs.
     foreach iterm $sinks {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $inst setDoNotTouch $held
     }
     $root_net setDoNotTouch $locked
     incr branch_count
@@ -98,7 +103,7 @@ puts "branch balance buffers: $branch_count"
 # buffers go in only while the pin is more than 200 ps ahead of its earliest read register. Some lead is kept
 # because the read path binds.
 proc leaf_buffer {inst} {
-  return [regexp {^(clkbuf_|clock_branch_delay_|clock_split_|clock_sram_delay_)} [$inst getName]]
+  return [regexp {^(clkbuf_|clock_tree_.*_leaf_\d+$|clock_branch_delay_|clock_split_|clock_sram_delay_)} [$inst getName]]
 }
 proc earliest_read {prefix} {
   set earliest 1e9
@@ -124,6 +129,11 @@ dict for {prefix ram_pins} $rams {
   set register_net [[sta::sta_to_db_pin [lindex [earliest_read $prefix] 1]] getNet]
   set leaf [[$register_net getFirstOutput] getInst]
   set net [expr {[leaf_buffer $leaf] ? [[$leaf findITerm A] getNet] : $register_net}]
+  # In a buffer tree below a tap the net above a leaf holds eight buffers, so the pins go up a level more.
+  while {[llength [sink_pins $net]] + [llength $ram_pins] > 8 && [$net getFirstOutput] ne "NULL"
+         && [regexp {^clock_tree_.*_branch\d+_\d+$} [[[$net getFirstOutput] getInst] getName]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
   if {[llength [sink_pins $net]] + [llength $ram_pins] > 8} {
     puts "$prefix: the net above its earliest read register has no room, SRAM clock left in place"
     continue
@@ -132,8 +142,12 @@ dict for {prefix ram_pins} $rams {
   $net setDoNotTouch 0
   foreach pin $ram_pins {
     set iterm [sta::sta_to_db_pin $pin]
+    set old_net [$iterm getNet]
+    set old_locked [$old_net isDoNotTouch]
+    $old_net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $old_net setDoNotTouch $old_locked
     incr moved_count
   }
   $net setDoNotTouch $locked
@@ -157,9 +171,13 @@ for {set round 0} {$round < 6} {incr round} {
     set box [$iterm getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set net [add_buffer clock_sram_delay_$delay_count $x $y [$iterm getNet] $delay_master]
+    set old_net [$iterm getNet]
+    set locked [$old_net isDoNotTouch]
+    $old_net setDoNotTouch 0
+    set net [add_buffer clock_sram_delay_$delay_count $x $y $old_net $delay_master]
     $iterm disconnect
     $iterm connect $net
+    $old_net setDoNotTouch $locked
     incr delay_count
     incr added
   }

@@ -1,0 +1,136 @@
+# CORE BUFFER TREES
+# Below each core tap and unit clock gate the tree is built here, at the least depth that the fanout limit of
+# 8 allows: sinks in groups of at most eight, each group found by halving its part of the die along the
+# longer side, a buffer at the group's centre, and the same again on those buffers until eight or fewer remain
+# for the tap. Every buffer starts at the smallest size of its level and grows one size at a time while the
+# slew at any of its loads is over the limit. The adc domain keeps the tree builder's leaves.
+set leaf_masters [lmap name [setting tree_leaf_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}] { [ord::get_db] findMaster $name }]
+set branch_masters [lmap name [setting tree_branch_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}] { [ord::get_db] findMaster $name }]
+set tree_slew_limit [setting tree_slew_limit 0.15]
+set tree_cells {}
+
+# Halves a list of {object x y} along its longer side until no part holds more than limit items.
+proc bisect {points limit} {
+  if {[llength $points] <= $limit} { return [list $points] }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set up [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$across >= $up ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+proc mean_point {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# An SRAM clock pin joins the level above the leaves, so that the SRAM leads its read registers by one
+# buffer, because its read path binds. A clock gate is too weak for long wires, so a buffer beside it drives
+# its tree.
+proc add_tree {driver name} {
+  global block leaf_masters branch_masters trunk_cells trunk_nets tree_cells
+  set net [output_net $driver]
+  set items {}
+  set macro_items {}
+  foreach iterm [sink_pins $net] {
+    set point [concat [list $iterm] [cell_centre [$iterm getInst]]]
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_items $point } else { lappend items $point }
+    $iterm disconnect
+  }
+  if {[llength $items] + [llength $macro_items] <= 8} {
+    set items [concat $items $macro_items]
+    set macro_items {}
+  }
+  if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lassign [cell_centre $driver] x y
+    set net [add_buffer ${name}_root [expr {$x + 10}] $y $net [lindex $branch_masters 0]]
+    lappend tree_cells [lindex $trunk_cells end]
+  }
+  set level 0
+  while {[llength $items] > 8} {
+    set next {}
+    set count 0
+    foreach group [bisect $items 8] {
+      lassign [mean_point $group] x y
+      set kind [expr {$level == 0 ? "leaf" : "branch$level"}]
+      set master [lindex [expr {$level == 0 ? $leaf_masters : $branch_masters}] 0]
+      set inst [odb::dbInst_create $block $master ${name}_${kind}_$count]
+      move_cell $inst $x $y
+      set group_net [odb::dbNet_create $block ${name}_${kind}_${count}_out]
+      $group_net setSigType CLOCK
+      [$inst findITerm X] connect $group_net
+      foreach point $group { [lindex $point 0] connect $group_net }
+      lappend trunk_cells $inst
+      lappend trunk_nets $group_net
+      lappend tree_cells $inst
+      lappend next [list [$inst findITerm A] $x $y]
+      incr count
+    }
+    set items $next
+    if {$level == 0} {
+      set items [concat $items $macro_items]
+      set macro_items {}
+    }
+    incr level
+  }
+  foreach point $items { [lindex $point 0] connect $net }
+  return $level
+}
+
+set tree_levels {}
+foreach tap_net [dict keys $core_taps] {
+  set tap [[$tap_net getFirstOutput] getInst]
+  lappend tree_levels [add_tree $tap [string map {clock_core_ clock_tree_} [$tap getName]]]
+}
+foreach inst [concat $unit_gates $nested_gates] {
+  set gate_net [output_net $inst]
+  lappend tree_levels [add_tree $inst "clock_tree_[string map {\\ "" [ _ ] "" . _} [$inst getName]]"]
+  lappend trunk_nets $gate_net
+}
+puts "buffer trees: [llength $tree_levels] with [tcl::mathfunc::max {*}$tree_levels] levels at most, [llength $tree_cells] buffers"
+
+# Only the adc tap and the register port's clock are left to the tree builder.
+set clock_tap_nets [list $adc_tap [[[$block findInst u_clk_test_mux.u_mux] findITerm X] getNet]]
+
+# TREE SIZES
+# Slews are read with propagated clocks on the placement estimate, at the worst corner loaded. A leaf grows
+# first, and its driver is read again in the next round with the larger input.
+global_connect
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [[output_net $inst] getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+for {set round 0} {$round < 6} {incr round} {
+  set grown 0
+  foreach inst $tree_cells {
+    set masters [expr {[string match *_leaf_* [$inst getName]] ? $leaf_masters : $branch_masters}]
+    set index [lsearch -exact $masters [$inst getMaster]]
+    if {$index < 0 || $index == [llength $masters] - 1} continue
+    if {[worst_load_slew $inst] <= $tree_slew_limit} continue
+    $inst swapMaster [lindex $masters [expr {$index + 1}]]
+    incr grown
+  }
+  puts "tree sizes round $round: $grown buffers grown"
+  if {!$grown} break
+}
+set sizes {}
+foreach inst $tree_cells { dict incr sizes [[$inst getMaster] getName] }
+puts "tree buffers by size: $sizes"
+set over 0
+foreach inst $tree_cells {
+  if {[worst_load_slew $inst] > $tree_slew_limit} { incr over }
+}
+puts "tree buffers over the slew limit of $tree_slew_limit ns: $over"
+unset_propagated_clock [all_clocks]
