@@ -154,6 +154,7 @@ include mk/rxfe4_route.mk
 include mk/rxfe4_checks.mk
 include mk/rxfe4_views.mk
 include mk/rxfe4_lp.mk
+include mk/power.mk
 
 # The whole sign-off from a clean checkout: every level from synthesis to GDS (release 1.0, the ECO of release 1.1
 # on its database, and rxfe4), the signoff command on each, the project's own checks on the ECO and rxfe4

@@ -218,10 +218,31 @@ def mw(value):
     return f"{value:.3f}"
 
 
+# SIZING LEVERS
+# Lists of "instance cell" for scripts/power_swap.tcl, which measures each on the release database.
+def write_swap_lists(folder, cells, sinks, roles):
+    folder.mkdir(parents=True, exist_ok=True)
+    tree = [name for name, role in roles.items() if role == "clock tree" and cells[name][0] == "sg13g2_buf_8"]
+    leaves = [name for name in tree if clock_level(name, sinks, roles) == "leaf"]
+    drive = [name for name, role in roles.items() if role in ("logic", "hold buffer", "port buffer", "repair buffer")
+             and re.search(r"^sg13g2_(?!fill|decap|antenna|tie).*_[248]$", cells[name][0])]
+    lists = {
+        "leaf_buf_4": [(name, "sg13g2_buf_4") for name in leaves],
+        "leaf_buf_2": [(name, "sg13g2_buf_2") for name in leaves],
+        "tree_buf_4": [(name, "sg13g2_buf_4") for name in tree],
+        "drive_1": [(name, re.sub(r"_[248]$", "_1", cells[name][0])) for name in drive],
+        "repair_drive_1": [(name, "sg13g2_buf_1") for name, role in roles.items()
+                           if role == "repair buffer" and cells[name][0] != "sg13g2_buf_1"],
+    }
+    for lever, swaps in lists.items():
+        (folder / f"{lever}.txt").write_text("".join(f"{name} {master}\n" for name, master in swaps))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of the sign-off's workload run by group, unit, macro and clock tree.")
     parser.add_argument("run", type=Path, help="the sign-off's run folder (build/signoff/NAME)")
     parser.add_argument("cells", type=Path, help="folder of scripts/power_cells.tcl's tables for that run")
+    parser.add_argument("--swap-lists", type=Path, help="write the cell swaps of the sizing levers to this folder")
     arguments = parser.parse_args()
 
     report = read_report(arguments.run / "report.json")
@@ -384,6 +405,8 @@ def main():
         ["register clock pins", mw(register_clock)],
         ["rest: clock network, logic, register data, leakage", mw(total - macros - register_clock)],
         ["total", mw(total)]])
+    if arguments.swap_lists:
+        write_swap_lists(arguments.swap_lists, cells, sinks, roles)
     print("\nPOWER BREAKDOWN PASS")
 
 
