@@ -12,15 +12,15 @@ rxfe4-power-breakdown:
 	  > $(POWER_DIR)/cells.log 2>&1 || { tail -20 $(POWER_DIR)/cells.log; exit 1; }
 	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_RUN) $(POWER_DIR) --swap-lists $(POWER_DIR)/swaps | tee $(POWER_DIR)/breakdown.txt
 
-# Each sizing lever swaps its cells on the release database and sums the power again, one thread each.
-POWER_LEVERS := leaf_buf_4 leaf_buf_2 tree_buf_4 drive_1 repair_drive_1
+# Each sizing lever swaps its cells on the release database and sums the power again, one thread each and four
+# at a time.
+POWER_LEVERS := none leaf_buf_4 leaf_buf_2 tree_buf_4 drive_1 repair_drive_1
 rxfe4-power-levers: rxfe4-power-breakdown
-	@for lever in $(POWER_LEVERS); do \
-	  $(POWER_VARS) SWAP_LIST=$(POWER_DIR)/swaps/$$lever.txt openroad -exit -no_init -threads 1 scripts/power_swap.tcl \
-	    > $(POWER_DIR)/swap_$$lever.log 2>&1 & \
-	done; wait
-	@grep -h "^SWAP" $(addprefix $(POWER_DIR)/swap_,$(addsuffix .log,$(POWER_LEVERS)))
-	@test "$$(cat $(addprefix $(POWER_DIR)/swap_,$(addsuffix .log,$(POWER_LEVERS))) | grep -c '^SWAP')" -eq 5
+	: > $(POWER_DIR)/swaps/none.txt
+	printf '%s\n' $(POWER_LEVERS) | xargs -P 4 -I LEVER sh -c '$(POWER_VARS) SWAP_LIST=$(POWER_DIR)/swaps/LEVER.txt \
+	  openroad -exit -no_init -threads 1 scripts/power_swap.tcl > $(POWER_DIR)/swap_LEVER.log 2>&1'
+	@grep -h "^SWAP\|^SLEW\|^REFUSED" $(addprefix $(POWER_DIR)/swap_,$(addsuffix .log,$(POWER_LEVERS)))
+	@test "$$(cat $(addprefix $(POWER_DIR)/swap_,$(addsuffix .log,$(POWER_LEVERS))) | grep -c '^SWAP')" -eq 6
 
 # Each bad copy of the tables must fail the breakdown with the fault that it holds.
 POWER_BAD := tests/cases/power_breakdown

@@ -470,12 +470,14 @@ Lever estimates
    * - gates for the head and search read registers (32 and 20)
      - clock pins 0.205 mW and leaf share 0.088 mW
      - about -0.27
-   * - every non-clock cell of drive 2, 4 or 8 to drive 1 (3,401 cells, 2.05 mW)
+   * - every non-clock cell of drive 2, 4 or 8 to drive 1 (3,408 cells, 2.05 mW,
+       repair buffers included)
      - swap, timing ignored
      - -0.80
    * - repair buffers ``place*`` (3,945 cells, 3.27 mW, of which 2.69 mW is
        the wire they drive)
-     - the 284 larger ones to ``buf_1``: swap; removal: their internal power
+     - the 396 repair buffers larger than ``buf_1`` (284 of them ``place*``)
+       to ``buf_1``: swap; removal: their internal power
        (0.58 mW) and input pins
      - -0.12; removal at most -0.8
 
@@ -497,9 +499,11 @@ figures assume that every cell can shrink. About 60% of it must hold.
    SWAP leaf_buf_4.txt cells 716 before 99.354 after 96.743 change -2.611 mW
    SWAP leaf_buf_2.txt cells 716 before 99.354 after 95.529 change -3.825 mW
    SWAP tree_buf_4.txt cells 1017 before 99.354 after 95.691 change -3.663 mW
+   REFUSED sg13g2_buf_4 sg13g2_buf_1 7
    SWAP drive_1.txt cells 3401 before 99.354 after 98.553 change -0.801 mW
    SLEW violators 16, worst slack -1.217 ns against limit 0.476 ns
    SWAP repair_drive_1.txt cells 396 before 99.354 after 99.233 change -0.121 mW
+   SLEW violators 16, worst slack -1.217 ns against limit 0.476 ns
 
 Not checked
 -----------
@@ -507,7 +511,8 @@ Not checked
 * The swaps were timed at the typical corner only, with the mode's
   constraints and a 0.150 ns limit on the clock paths. The clock swaps showed
   no slew violator and the base database none. The downsizing swap showed 16,
-  so part of that lever will not hold. Setup, hold, skew and insertion at the
+  all from the repair buffers, because the repair swap alone shows the same
+  16. Those buffers must keep their drive. Setup, hold, skew and insertion at the
   slow and fast corners were not run for any lever. That the clock-path
   limit reached the clock pins in this count was not confirmed, and the
   Design review (L4) shows a ``buf_4`` leaf at the latest product register
@@ -517,8 +522,8 @@ Not checked
   why the leaf swaps here save more than that count's -1.9 mW (``buf_4``) and
   -2.8 mW (``buf_2``).
 * Upper-level removal, the gates and repair-buffer removal are worked
-  figures, not measured on a changed database. Seven ``buf_4`` repair buffers
-  did not take ``buf_1`` in the swap and are left out of it.
+  figures, not measured on a changed database. Seven ``buf_4`` cells of the
+  downsizing list did not take ``buf_1`` in the swap and are left out of it.
 * The unit rule gives a cell shared by two units wholly to the larger share.
   Scan-enable and reset trees, which carry no activity in the workload, are
   spread by the same rule.
