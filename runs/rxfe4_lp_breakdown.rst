@@ -511,8 +511,9 @@ Not checked
 * The swaps were timed at the typical corner only, with the mode's
   constraints and a 0.150 ns limit on the clock paths. The clock swaps showed
   no slew violator and the base database none. The downsizing swap showed 16,
-  all from the repair buffers, because the repair swap alone shows the same
-  16. Those buffers must keep their drive. Setup, hold, skew and insertion at the
+  and the repair swap alone shows the same count and worst slack, so they
+  most likely come from repair buffers that must keep their drive. The
+  violating pins were not listed. Setup, hold, skew and insertion at the
   slow and fast corners were not run for any lever. That the clock-path
   limit reached the clock pins in this count was not confirmed, and the
   Design review (L4) shows a ``buf_4`` leaf at the latest product register
