@@ -155,6 +155,7 @@ include mk/rxfe4_checks.mk
 include mk/rxfe4_views.mk
 include mk/rxfe4_lp.mk
 include mk/rxfe4_compare.mk
+include mk/power.mk
 
 # The whole sign-off from a clean checkout: every level from synthesis to GDS (release 1.0, the ECO of release 1.1
 # on its database, rxfe4 and its low-power variant rxfe4-lp), the signoff command on each, the project's own checks
