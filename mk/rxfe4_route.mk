@@ -30,7 +30,8 @@ $(RXFE4_FLOW)/$(1).odb: $(RXFE4_FLOW)/$(1).sum
 	  || { bash flow/rxfe4/stage_figures.sh $(1) $(RXFE4_FLOW) failed | tee -a $(RXFE4_ROUTE_STATUS); tail -20 $(RXFE4_FLOW)/$(1).log; exit 1; }
 	@bash flow/rxfe4/stage_figures.sh $(1) $(RXFE4_FLOW) | tee -a $(RXFE4_ROUTE_STATUS)
 endef
-$(eval $(call rxfe4_route_stage,cts,$(RXFE4_FLOW)/place.odb flow/rxfe4/clock_trunk.tcl flow/clock_procs.tcl flow/clock_report.tcl $(SDC_FILES),flow/rxfe4/cts.tcl))
+RXFE4_CTS_INPUTS ?=
+$(eval $(call rxfe4_route_stage,cts,$(RXFE4_FLOW)/place.odb flow/rxfe4/clock_trunk.tcl flow/clock_procs.tcl flow/clock_report.tcl $(SDC_FILES) $(RXFE4_CTS_INPUTS),flow/rxfe4/cts.tcl))
 $(eval $(call rxfe4_route_stage,cts_shift,$(RXFE4_FLOW)/cts.odb flow/clock_procs.tcl flow/clock_report.tcl $(SDC_FILES),flow/cts_shift.tcl))
 $(eval $(call rxfe4_route_stage,route,$(RXFE4_FLOW)/cts_shift.odb flow/route_procs.tcl $(SDC_FILES),flow/rxfe4/route.tcl))
 $(eval $(call rxfe4_route_stage,droute,$(RXFE4_FLOW)/route.odb,flow/droute.tcl))

@@ -32,29 +32,40 @@ proc mean_point {points} {
 }
 
 # An SRAM clock pin joins the level above the leaves, so that the SRAM leads its read registers by one
-# buffer, because its read path binds. A clock gate is too weak for long wires, so a buffer beside it drives
-# its tree.
+# buffer, because its read path binds. A gate below this one joins the top level, and its branch is delayed
+# later to the others. A clock gate is too weak for long wires, so
+# a buffer beside it drives a tree of more than sixteen sinks.
 proc add_tree {driver name} {
   global block leaf_masters branch_masters trunk_cells trunk_nets tree_cells
   set net [output_net $driver]
   set items {}
   set macro_items {}
+  set gate_items {}
   foreach iterm [sink_pins $net] {
     set point [concat [list $iterm] [cell_centre [$iterm getInst]]]
-    if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_items $point } else { lappend items $point }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_items $point
+    } elseif {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gate_items $point
+    } else {
+      lappend items $point
+    }
     $iterm disconnect
   }
-  if {[llength $items] + [llength $macro_items] <= 8} {
-    set items [concat $items $macro_items]
+  if {[llength $items] + [llength $macro_items] + [llength $gate_items] <= 8} {
+    set items [concat $items $macro_items $gate_items]
     set macro_items {}
+    set gate_items {}
   }
-  if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+  set depth 0
+  if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && [llength $items] + [llength $macro_items] > 16} {
     lassign [cell_centre $driver] x y
     set net [add_buffer ${name}_root [expr {$x + 10}] $y $net [lindex $branch_masters 0]]
     lappend tree_cells [lindex $trunk_cells end]
+    incr depth
   }
   set level 0
-  while {[llength $items] > 8} {
+  while {[llength $items] + [llength $gate_items] > 8} {
     set next {}
     set count 0
     foreach group [bisect $items 8] {
@@ -81,23 +92,34 @@ proc add_tree {driver name} {
     incr level
   }
   foreach point $items { [lindex $point 0] connect $net }
-  return $level
+  foreach point $gate_items { [lindex $point 0] connect $net }
+  return [expr {$depth + $level}]
 }
 
 set tree_levels {}
+foreach inst $nested_gates {
+  lappend tree_levels [add_tree $inst "clock_tree_[string map {\\ "" [ _ ] "" . _} [$inst getName]]"]
+  lappend trunk_nets [output_net $inst]
+}
 foreach tap_net [dict keys $core_taps] {
   set tap [[$tap_net getFirstOutput] getInst]
   lappend tree_levels [add_tree $tap [string map {clock_core_ clock_tree_} [$tap getName]]]
 }
-foreach inst [concat $unit_gates $nested_gates] {
+foreach inst $unit_gates {
   set gate_net [output_net $inst]
   lappend tree_levels [add_tree $inst "clock_tree_[string map {\\ "" [ _ ] "" . _} [$inst getName]]"]
   lappend trunk_nets $gate_net
 }
 puts "buffer trees: [llength $tree_levels] with [tcl::mathfunc::max {*}$tree_levels] levels at most, [llength $tree_cells] buffers"
 
-# Only the adc tap and the register port's clock are left to the tree builder.
-set clock_tap_nets [list $adc_tap [[[$block findInst u_clk_test_mux.u_mux] findITerm X] getNet]]
+# The adc tap gets its tree here too when asked (adc_tree own), else the tree builder's. The register port's
+# clock is always left to the tree builder.
+set clock_tap_nets [list [[[$block findInst u_clk_test_mux.u_mux] findITerm X] getNet]]
+if {[setting adc_tree builder] eq "own"} {
+  lappend tree_levels [add_tree [[$adc_tap getFirstOutput] getInst] clock_tree_adc]
+} else {
+  lappend clock_tap_nets $adc_tap
+}
 
 # TREE SIZES
 # Slews are read with propagated clocks on the placement estimate, at the worst corner loaded. A leaf grows
@@ -133,4 +155,78 @@ foreach inst $tree_cells {
   if {[worst_load_slew $inst] > $tree_slew_limit} { incr over }
 }
 puts "tree buffers over the slew limit of $tree_slew_limit ns: $over"
+unset_propagated_clock [all_clocks]
+
+# TREE TIMING
+# The wires of a wide group set its arrival more than its depth does. Each round reads every register's clock
+# arrival at the slow corner and, while a clock's latest register is later than its target, grows every tree
+# buffer above a register within tree_window of that one. It also puts a buffer in front of each gate below
+# another gate while its registers are more than gate_window ahead of the parent tree's latest register.
+source [file dirname [info script]]/../clock_report.tcl
+set tree_window [setting tree_window 0.08]
+set tree_targets [setting tree_targets {clk_core 2.45 adc_clk 1.55}]
+set gate_window [setting gate_window 0.15]
+set delay_master [lindex $leaf_masters 1]
+set tree_cell_names [lmap inst $tree_cells { $inst getName }]
+set nested_names [lmap inst $nested_gates { $inst getName }]
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set latest {}
+  set below {}
+  set domain {}
+  foreach clock {clk_core adc_clk} {
+    dict set latest $clock 0.0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "direction == input && is_clock"] {
+      set arrival [clock_arrival $pin $clock]
+      if {$arrival eq ""} continue
+      dict set latest $clock [expr {max([dict get $latest $clock], $arrival)}]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set name [$inst getName]
+        if {![dict exists $below $name] || [dict get $below $name] < $arrival} { dict set below $name $arrival }
+        dict set domain $name $clock
+        if {[string match clock_core_* $name] || [string match clock_adc_* $name]} break
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        set net [$input getNet]
+      }
+    }
+  }
+  set grown 0
+  foreach inst $tree_cells {
+    set name [$inst getName]
+    if {![dict exists $below $name]} continue
+    set clock [dict get $domain $name]
+    if {[dict get $latest $clock] <= [dict get $tree_targets $clock]} continue
+    if {[dict get $below $name] < [dict get $latest $clock] - $tree_window} continue
+    set masters [expr {[string match *_leaf_* $name] ? $leaf_masters : $branch_masters}]
+    set index [lsearch -exact $masters [$inst getMaster]]
+    if {$index < 0 || $index == [llength $masters] - 1} continue
+    $inst swapMaster [lindex $masters [expr {$index + 1}]]
+    incr grown
+  }
+  set delayed 0
+  foreach inst $nested_gates {
+    set parent [gate_driver $inst]
+    if {![dict exists $below [$inst getName]]} continue
+    set gap [expr {[dict get $below [$parent getName]] - [dict get $below [$inst getName]]}]
+    if {$gap <= $gate_window} continue
+    set clock_pin [$inst findITerm CLK]
+    set input_net [$clock_pin getNet]
+    lassign [cell_centre $inst] x y
+    set net [add_buffer "clock_tree_gate_delay_[llength $tree_cells]" [expr {$x - 10}] $y $input_net $delay_master]
+    lappend tree_cells [lindex $trunk_cells end]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr delayed
+  }
+  puts [format "tree timing round %d: latest %.3f ns (clk_core), %.3f ns (adc_clk), %d buffers grown, %d gates delayed" \
+    $round [dict get $latest clk_core] [dict get $latest adc_clk] $grown $delayed]
+  if {!$grown && !$delayed} break
+}
+set sizes {}
+foreach inst $tree_cells { dict incr sizes [[$inst getMaster] getName] }
+puts "tree buffers by size after timing: $sizes"
 unset_propagated_clock [all_clocks]
