@@ -1038,3 +1038,100 @@ The ``rxfe4`` RTL is frozen at commit 39827ac, the RTL of the first full pass
 (run records rxfe4 place and rxfe4 route 1). A later change of the ``rxfe4``
 RTL needs a reason from a report, a review finding or a failing test. The
 outline is frozen with it at 2,463.84 x 1,651.86 um (4,069,919 um2).
+
+Low-power variant rxfe4-lp
+--------------------------
+
+``rxfe4-lp`` is ``rxfe4`` at 5% less power, for chips that carry four ports
+and swap it in without touching their floorplan or grid. Function, ports,
+registers, reset behaviour, every read lag, throughput and latency are those
+of ``rxfe4`` cycle for cycle, and the locked testbench runs on it unchanged.
+The top module and every view are named ``rxfe4``. The outline, pin map, pin
+layers, port budgets, TopMetal1 supply straps and macro placement, halos and
+channels are release 2.0's. Its sign-off configuration
+(``signoff/rxfe4_lp.toml``, level ``rxfe4-lp``) holds ``rxfe4``'s limits and
+adds the power goal of at most 94.4 mW on the workload run (``test=workload``,
+func mode, typical corner), 5% below release 2.0's 99.354 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The macros take 45.9 mW of release 2.0's figure and the register clock pins
+12.0 mW, and both are fixed by the function: all five histories are written
+every cycle, the workload's cluster reads follow the registered cluster
+enables, and the idle units are already gated (run record rxfe4-lp
+breakdown). The variant works on the rest. Its levers, largest first:
+
+* The clock tree, 12.4 mW. The tree builder's cluster trees are four to five
+  levels of ``sg13g2_buf_8`` below each gate, with a mean fanout of 3 in the
+  upper levels.
+* Registers that load rarely but clock every cycle: the coefficients, the
+  rank memory's read register, the FIFO offset and the register port's
+  command pulses.
+* Cells that the repairs made larger than their slack needs.
+
+No macro read is narrowed (Design review, L2).
+
+Sources
+~~~~~~~
+
+``make`` applies the variant's change set (``rxfe4/rxfe4_lp.patch``) after
+the release 1.1 patch and the ``rxfe4`` change set, into
+``build/rxfe4_lp/src``. It adds clock gates, each with ``scan_en`` as its test
+enable and each open while its domain's reset is asserted, so that the reset
+values load from any start (Design review, L3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+     - Release 2.0 share
+   * - ``gen_coefficient[k].u_clock_gate`` in each cluster, below the cluster
+       gate
+     - register or LMS write of coefficient k, or core reset
+     - one coefficient, 16 flops
+     - 192 flops, 0.64 mW
+   * - ``u_rank_engine.u_rank.u_read_gate``
+     - a read in the last cycle (new flop ``read_done``), or core reset
+     - rank memory read data, 64 flops
+     - 0.29 mW
+   * - ``u_cdc_fifo.u_offset_gate``
+     - adc side stopped, start, or core reset
+     - ``fifo_offset``, 16 flops
+     - 0.08 mW
+   * - ``u_reg_file.u_pulse_gate``
+     - write, a pulse still high, or core reset
+     - command pulses, 14 flops
+     - 0.06 mW
+
+The rank memory's output moves only at a read edge, because its read enable
+is low on writes, so a read register that loads only in the cycle after a read
+holds what the ungated one would. A gate per FIFO word would save about
+1.1 mW more, but with it the testbench failed on the RTL as Yosys reads it
+(``fft_data`` one cycle early), so it is not in the change set.
+
+Clock trees
+~~~~~~~~~~~
+
+The trunk, the OCCs, the taps and the gates' places are ``rxfe4``'s (Clocks
+above). Below every core tap, every unit gate and the adc tap, the tree is
+built by ``flow/rxfe4_lp/clock_trees.tcl`` instead of the tree builder:
+
+* Sinks go in groups of at most eight, each found by halving its part of the
+  die along the longer side, with a buffer at the group's centre, and the same
+  again on those buffers until eight or fewer remain. A cluster's tree is
+  three levels deep. The SRAM clock pins join the level above the leaves.
+* Leaves start as ``sg13g2_buf_2`` and branches as ``sg13g2_buf_8``. A buffer
+  grows one size while the slew at one of its loads is over 0.10 ns at the
+  slow corner, well inside the 0.15 ns clock slew limit at the typical corner
+  (Design review, L4).
+* A gate below another gate (the coefficient gates) joins the top of its
+  parent's tree and drives its leaves directly.
+* With the placement estimate, every register's arrival is read at the slow
+  corner. While a clock's latest register is later than its target (2.45 ns
+  core, 1.55 ns adc), each tree buffer above a register within 0.08 ns of it
+  grows one size, and a gate below another gate gets a delay buffer while its
+  registers lead the parent tree's latest by more than 0.15 ns.
+* The branch balance, SRAM clock and repair steps are ``rxfe4``'s.

@@ -2,7 +2,7 @@
 # The power of a sign-off run by group, unit, macro and clock tree, read from its instance table and activity,
 # with the connectivity and register clock-pin power of its database.
 SIGNOFF_RUN ?= build/signoff/rxfe4
-POWER_DIR := build/power
+POWER_DIR ?= build/power
 POWER_VARS := SIGNOFF_RUN=$(abspath $(SIGNOFF_RUN)) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: rxfe4-power-breakdown rxfe4-power-breakdown-bad rxfe4-power-levers
@@ -41,3 +41,16 @@ rxfe4-power-breakdown-bad: rxfe4-power-breakdown
 	$(call power_bad_run,total,instances sum to .* report.json has power_mw)
 	$(call power_bad_run,dropped,group macro sums to)
 	@echo "power breakdown fails on every bad input as it should"
+
+# STAGE ESTIMATE
+# A stage's power at the typical corner with the toggle rates of a sign-off run's workload, to judge a lever at
+# placement or at the clock tree before routing. Pins that the run's netlist does not name take propagated
+# rates, so after a new synthesis only the clock group compares with the sign-off's.
+RXFE4_POWER_STAGE ?= cts
+.PHONY: rxfe4-power-estimate
+rxfe4-power-estimate:
+	test -s $(SIGNOFF_RUN)/activity/activity.tcl
+	VIEW_CORNER=typ POWER_STAGE=$(RXFE4_POWER_STAGE) POWER_ACTIVITY=$(abspath $(SIGNOFF_RUN))/activity/activity.tcl \
+	  $(RXFE4_OPENROAD) flow/rxfe4_lp/power_estimate.tcl > $(RXFE4_FLOW)/power_$(RXFE4_POWER_STAGE).log 2>&1 \
+	  || { tail -20 $(RXFE4_FLOW)/power_$(RXFE4_POWER_STAGE).log; exit 1; }
+	@grep -E "^(Group|Sequential|Combinational|Clock|Macro|Pad|Total)" $(RXFE4_FLOW)/power_$(RXFE4_POWER_STAGE).log
