@@ -207,8 +207,10 @@ puts "wires removed from nets to route: $removed"
 elapsed freeze
 
 # ROUTING
-# Metal5 and above are held, so the new wiring stays on Metal2 to Metal4.
-set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+# Metal5 and above are held, so the new wiring stays on Metal2 to Metal4. A design without held layers can
+# give its own range in ECO_ROUTE_LAYERS.
+set route_layers [expr {[info exists ::env(ECO_ROUTE_LAYERS)] ? $::env(ECO_ROUTE_LAYERS) : "Metal2-Metal4"}]
+set_routing_layers -signal $route_layers -clock $route_layers
 global_route -guide_file $report_dir/eco_route.guide -congestion_report_file $report_dir/eco_congestion.rpt -verbose
 elapsed global_route
 

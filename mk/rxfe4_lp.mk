@@ -5,7 +5,7 @@
 RXFE4_LP_BUILD := build/rxfe4_lp
 RXFE4_LP_VARS := RXFE4_BUILD=$(RXFE4_LP_BUILD) RXFE4_DESIGN=rxfe4/design_lp.json \
   RXFE4_VARIANT_PATCHES=rxfe4/rxfe4_lp.patch RXFE4_SETTINGS=flow/rxfe4_lp/settings.tcl \
-  RXFE4_SIGNOFF=signoff/rxfe4_lp.toml RXFE4_LEVEL=rxfe4-lp
+  RXFE4_SIGNOFF=signoff/rxfe4_lp.toml RXFE4_LEVEL=rxfe4-lp RXFE4_CLOSING=downsize
 
 rxfe4-lp-%: FORCE
 	$(MAKE) rxfe4-$* $(RXFE4_LP_VARS)

@@ -41,8 +41,84 @@ RXFE4_ECO_INPUTS := flow/route_procs.tcl flow/clock_report.tcl $(SDC_FILES)
 $(eval $(call rxfe4_route_stage,eco,$(RXFE4_FLOW)/droute.odb $(RXFE4_ECO_INPUTS),flow/rxfe4/eco.tcl,ECO_MODE=func ECO_NAME=eco ECO_FROM=droute))
 $(eval $(call rxfe4_route_stage,eco_shift,$(RXFE4_FLOW)/eco.odb $(RXFE4_ECO_INPUTS),flow/rxfe4/eco.tcl,ECO_MODE=shift ECO_NAME=eco_shift ECO_FROM=eco))
 
+# CLOSING ECO
+# A variant can ask for a closing stage after the ECO rounds (RXFE4_CLOSING = downsize), and the final views
+# then start from it. Without one, final starts from eco_shift.
+RXFE4_CLOSING ?=
+RXFE4_LAST := $(if $(filter downsize,$(RXFE4_CLOSING)),downsize,eco_shift)
+
+ifeq ($(RXFE4_CLOSING),downsize)
+# Cells with slack come down to the smallest drive that keeps the aims, chosen in func. Each later session
+# checks the list in the next mode and drops what that mode refuses, and the list whose last change was followed by
+# two sessions that refused nothing holds in all three modes. Only the nets on downsized cells are routed
+# again, by the release 1.1 method, on the derivative's own layers.
+RXFE4_DOWNSIZE_ROUTE := $(RXFE4_FLOW)/downsize_route
+RXFE4_DOWNSIZE_RUN = DOWNSIZE_FROM=eco_shift $(RXFE4_OPENROAD) flow/rxfe4_lp/downsize.tcl
+RXFE4_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+.PHONY: rxfe4-downsize
+rxfe4-downsize: $(RXFE4_FLOW)/downsize.odb
+
+$(RXFE4_FLOW)/downsize.sum: $(RXFE4_FLOW)/eco_shift.odb flow/rxfe4_lp/downsize.tcl flow/rxfe4_lp/downsize_patch.tcl \
+  flow/rxfe4_lp/downsize_timing.tcl flow/eco_route.tcl flow/eco_odb.tcl flow/eco_check.tcl scripts/splice_def.py \
+  scripts/compare_def.py flow/load.tcl $(RXFE4_SETTINGS) $(SDC_FILES) FORCE
+	$(hash_inputs)
+
+$(RXFE4_FLOW)/downsize.odb: $(RXFE4_FLOW)/downsize.sum
+	@date +%s > $(RXFE4_FLOW)/downsize.start
+	@mkdir -p $(RXFE4_FLOW)/reports $(RXFE4_DOWNSIZE_ROUTE)
+	rm -f $(RXFE4_FLOW)/downsize_*.log $(RXFE4_FLOW)/downsize_list_*.txt
+# SIZING
+	DOWNSIZE_MODE=func DOWNSIZE_LIST_OUT=$(abspath $(RXFE4_FLOW))/downsize_list_0_func.txt $(RXFE4_DOWNSIZE_RUN) \
+	  > $(RXFE4_FLOW)/downsize_0_func.log 2>&1 || { tail -20 $(RXFE4_FLOW)/downsize_0_func.log; exit 1; }
+	@grep -E '^func (aims|candidates|:)' $(RXFE4_FLOW)/downsize_0_func.log
+	list=$(abspath $(RXFE4_FLOW))/downsize_list_0_func.txt; unchanged=0; step=0; \
+	for mode in shift capture func shift capture func shift capture; do \
+	  step=$$((step + 1)); \
+	  out=$(abspath $(RXFE4_FLOW))/downsize_list_$${step}_$$mode.txt; \
+	  DOWNSIZE_MODE=$$mode DOWNSIZE_LIST_IN=$$list DOWNSIZE_LIST_OUT=$$out $(RXFE4_DOWNSIZE_RUN) \
+	    > $(RXFE4_FLOW)/downsize_$${step}_$$mode.log 2>&1 || { tail -20 $(RXFE4_FLOW)/downsize_$${step}_$$mode.log; exit 1; }; \
+	  grep -E "^$$mode(:| aims)" $(RXFE4_FLOW)/downsize_$${step}_$$mode.log; \
+	  if cmp -s $$list $$out; then unchanged=$$((unchanged + 1)); else unchanged=0; fi; \
+	  list=$$out; \
+	  if [ $$unchanged -ge 2 ]; then cp $$list $(RXFE4_FLOW)/downsize_list.txt; exit 0; fi; \
+	done; echo "ERROR downsizing: the modes did not agree on one list"; exit 1
+# PATCH AND ROUTE
+	DOWNSIZE_FROM=eco_shift DOWNSIZE_NAME=downsize DOWNSIZE_LIST=$(abspath $(RXFE4_FLOW))/downsize_list.txt \
+	  $(RXFE4_OPENROAD) flow/rxfe4_lp/downsize_patch.tcl > $(RXFE4_FLOW)/downsize_patch.log 2>&1 \
+	  || { tail -20 $(RXFE4_FLOW)/downsize_patch.log; exit 1; }
+	@grep -E '^(cells downsized|nets on downsized)' $(RXFE4_FLOW)/downsize_patch.log
+	ECO_DEF=$(RXFE4_FLOW)/downsize_patch.def ECO_NETS=$(RXFE4_FLOW)/downsize_nets.txt ECO_REPORT_DIR=$(RXFE4_DOWNSIZE_ROUTE) \
+	  ECO_ROUTED=$(RXFE4_DOWNSIZE_ROUTE)/routed.def ECO_ROUTE_LAYERS=Metal2-TopMetal1 $(RXFE4_OPENROAD) flow/eco_route.tcl \
+	  > $(RXFE4_FLOW)/downsize_route.log 2>&1 || { tail -20 $(RXFE4_FLOW)/downsize_route.log; exit 1; }
+	@grep -E "^ECO time|^router violations|^unrouted|ANT-0002" $(RXFE4_FLOW)/downsize_route.log
+	@grep -q "^router violations: 0$$" $(RXFE4_FLOW)/downsize_route.log || { echo "ERROR routing left violations"; exit 1; }
+	@! grep -q "^unrouted nets" $(RXFE4_FLOW)/downsize_route.log || { echo "ERROR nets left unrouted"; exit 1; }
+	@! grep -q "ANT-0002\] Found [1-9][0-9]* net violations" $(RXFE4_FLOW)/downsize_route.log || { echo "ERROR antenna violations"; exit 1; }
+	$(PYTHON) scripts/splice_def.py $(RXFE4_FLOW)/downsize_patch.def $(RXFE4_DOWNSIZE_ROUTE)/routed.def \
+	  $(RXFE4_FLOW)/downsize_nets.txt $(RXFE4_FLOW)/downsize.def
+	ECO_DEF=$(RXFE4_FLOW)/downsize.def ECO_ODB=$(abspath $(RXFE4_FLOW))/downsize_routed.odb $(RXFE4_OPENROAD) flow/eco_odb.tcl \
+	  > $(RXFE4_FLOW)/downsize_odb.log 2>&1 || { tail -20 $(RXFE4_FLOW)/downsize_odb.log; exit 1; }
+# UNTOUCHED WIRING
+# The database read back must differ from eco_shift only in the listed nets, and in its cells only as patched.
+	ECO_ODB=$(abspath $(RXFE4_FLOW))/downsize_routed.odb $(RXFE4_OPENROAD) flow/eco_check.tcl \
+	  > $(RXFE4_FLOW)/downsize_check.log 2>&1 || { tail -20 $(RXFE4_FLOW)/downsize_check.log; exit 1; }
+	$(PYTHON) scripts/compare_def.py --lef $(RXFE4_TECH_LEF) --nets $(RXFE4_FLOW)/downsize_nets.txt \
+	  --header $(RXFE4_FLOW)/downsize_patch.def --held TopMetal2 $(RXFE4_FLOW)/downsize_in.def \
+	  $(RXFE4_FLOW)/downsize_routed_check.def > $(RXFE4_FLOW)/reports/downsize_compare.txt \
+	  || { cat $(RXFE4_FLOW)/reports/downsize_compare.txt; exit 1; }
+	@tail -4 $(RXFE4_FLOW)/reports/downsize_compare.txt
+# TIMING
+	for mode in func shift capture; do \
+	  DOWNSIZE_MODE=$$mode DOWNSIZE_NAME=downsize_routed $(RXFE4_OPENROAD) flow/rxfe4_lp/downsize_timing.tcl \
+	    > $(RXFE4_FLOW)/downsize_timing_$$mode.log 2>&1 || { tail -20 $(RXFE4_FLOW)/downsize_timing_$$mode.log; exit 1; }; \
+	done
+	mv $(RXFE4_FLOW)/downsize_routed.odb $@
+	@bash flow/rxfe4/stage_figures.sh downsize $(RXFE4_FLOW) | tee -a $(RXFE4_ROUTE_STATUS)
+endif
+
 # FINAL VIEWS
-$(eval $(call rxfe4_route_stage,final,$(RXFE4_FLOW)/eco_shift.odb flow/clock_report.tcl $(SDC_FILES),flow/final.tcl,FINAL_FROM=eco_shift FINAL_NAME=final))
+$(eval $(call rxfe4_route_stage,final,$(RXFE4_FLOW)/$(RXFE4_LAST).odb flow/clock_report.tcl $(SDC_FILES),flow/final.tcl,FINAL_FROM=$(RXFE4_LAST) FINAL_NAME=final))
 
 $(RXFE4_FLOW)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

@@ -44,6 +44,17 @@ case $stage in
     sram=$(last '^SRAM clock buffers')
     figures="in: setup/TNS/hold/TNS $before, $(last 'ECO: .* cells'),${sram:+ $sram,}\
  hold buffers $(grep -oE 'Inserted [0-9]+ hold buffers' "$log" | awk '{s+=$2} END {print s+0}'), DRC $(drc), antenna nets $(antennas)" ;;
+  downsize)
+    modes=""
+    for mode in func shift capture; do
+      log=$folder/downsize_timing_$mode.log
+      modes+="$mode $(slack), "
+    done
+    log=$folder/downsize_patch.log
+    cells=$(last '^cells downsized' | awk '{print $NF}')
+    log=$folder/downsize_route.log
+    figures="cells downsized $cells, nets rerouted $(last '^nets to route' | awk '{print $NF}'),\
+ $(last '^router violations'), antenna nets $(antennas), ${modes%, } (extracted)" ;;
   final)
     figures="$(slack) (func, extracted), $(clock_lines 2) (func, slow)" ;;
   gds)
