@@ -71,7 +71,7 @@ $(RXFE4_FLOW)/downsize.odb: $(RXFE4_FLOW)/downsize.sum
 # SIZING
 	DOWNSIZE_MODE=func DOWNSIZE_LIST_OUT=$(abspath $(RXFE4_FLOW))/downsize_list_0_func.txt $(RXFE4_DOWNSIZE_RUN) \
 	  > $(RXFE4_FLOW)/downsize_0_func.log 2>&1 || { tail -20 $(RXFE4_FLOW)/downsize_0_func.log; exit 1; }
-	@grep -E '^func (aims|candidates|:)' $(RXFE4_FLOW)/downsize_0_func.log
+	@grep -E '^func(:| aims| candidates)' $(RXFE4_FLOW)/downsize_0_func.log
 	list=$(abspath $(RXFE4_FLOW))/downsize_list_0_func.txt; unchanged=0; step=0; \
 	for mode in shift capture func shift capture func shift capture; do \
 	  step=$$((step + 1)); \
