@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../load.tcl
 source [file dirname [info script]]/../route_procs.tcl
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} { source $::env(ECO_SETTINGS) }
 set mode $::env(ECO_MODE)
 set name $::env(ECO_NAME)
 load_stage $::env(ECO_FROM)
@@ -78,6 +79,10 @@ if {$mode eq "func"} {
 
   # Setup repair keeps the buffers of the electrical repair. A second electrical repair after it stopped on a
   # net whose global route it could not rebuild (RSZ-0074).
+  # Setup repair leaves the crossing paths under set_max_delay -ignore_clock_latency alone, so a variant can
+  # give the electrical repair a slew limit of its own (eco_max_slew) to mend the slow nets on them.
+  set eco_max_slew [setting eco_max_slew ""]
+  if {$eco_max_slew ne ""} { set_max_transition $eco_max_slew [current_design] }
   repair_design -cap_margin 20
   repair_timing -setup -setup_margin 0.1 -max_passes 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.08
