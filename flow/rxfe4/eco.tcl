@@ -79,12 +79,40 @@ if {$mode eq "func"} {
 
   # Setup repair keeps the buffers of the electrical repair. A second electrical repair after it stopped on a
   # net whose global route it could not rebuild (RSZ-0074).
-  # Setup repair leaves the crossing paths under set_max_delay -ignore_clock_latency alone, so a variant can
-  # give the electrical repair a slew limit of its own (eco_max_slew) to mend the slow nets on them.
-  set eco_max_slew [setting eco_max_slew ""]
-  if {$eco_max_slew ne ""} { set_max_transition $eco_max_slew [current_design] }
   repair_design -cap_margin 20
   repair_timing -setup -setup_margin 0.1 -max_passes 100 -skip_buffer_removal
+
+  # CROSSING PATHS
+  # Setup repair leaves the paths under set_max_delay -ignore_clock_latency alone. Where a variant asks for it
+  # (eco_crossing_slew), each driver on a path still under the margin whose output slew is over that limit
+  # grows to the next drive of its kind, for at most five rounds.
+  set crossing_slew [setting eco_crossing_slew ""]
+  if {$crossing_slew ne ""} {
+    for {set round 0} {$round < 5} {incr round} {
+      set grown {}
+      foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.1] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+          if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $crossing_slew} continue
+          set inst [[sta::sta_to_db_pin $pin] getInst]
+          if {[$inst isDoNotTouch] || [$inst getName] in $grown} continue
+          if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} continue
+          foreach larger {2 4 8 16} {
+            set master [[ord::get_db] findMaster ${kind}_$larger]
+            if {$larger > $drive && $master ne "NULL"} {
+              $inst swapMaster $master
+              lappend grown [$inst getName]
+              break
+            }
+          }
+        }
+      }
+      puts "crossing paths round $round: [llength $grown] drivers grown"
+      if {![llength $grown]} break
+    }
+    report_worst_slack -max
+  }
   repair_timing -hold -hold_margin 0.08
   pad_sram_hold eco 0.1
 } else {
