@@ -1121,8 +1121,10 @@ built by ``flow/rxfe4_lp/clock_trees.tcl`` instead of the tree builder:
 
 * Sinks go in groups of at most eight, each found by halving its part of the
   die along the longer side, with a buffer at the group's centre, and the same
-  again on those buffers until eight or fewer remain. A cluster's tree is
-  three levels deep. The SRAM clock pins join the level above the leaves.
+  again on those buffers until eight or fewer remain. A gate with more than
+  sixteen registers drives its tree through a buffer beside it, and no tree
+  is more than four levels deep. The SRAM clock pins join the level above the
+  leaves.
 * Leaves start as ``sg13g2_buf_2`` and branches as ``sg13g2_buf_8``. A buffer
   grows one size while the slew at one of its loads is over 0.10 ns at the
   slow corner, well inside the 0.15 ns clock slew limit at the typical corner

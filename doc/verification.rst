@@ -503,6 +503,19 @@ off its edge, a stale SDC, a TopMetal2 strap, and an abstract with
 Low-power variant rxfe4-lp
 --------------------------
 
+``rxfe4-lp`` has the function of ``rxfe4`` cycle for cycle, so the locked
+testbench and the four-cluster cases of ``rxfe4`` run on it unchanged. Its
+change set adds clock gates only (specification, Low-power variant rxfe4-lp),
+and each new gate is open while its domain's reset is asserted, so the
+gate-level runs from random starts and from all ones load every reset value
+(Design review, L3). On the patched copy, ``signoff run signoff/rxfe4_lp.toml
+--only lock,design,bench,mutants,coverage`` passes in CI: 99.12% of lines and
+97.80% of branches, 29 of 30 drawn and 19 of 20 control mutants caught, the
+survivors those of ``rxfe4``. Bench figures are those of ``rxfe4``. The
+four-state reset and OCC runs pass on the variant's RTL
+(``rxfe4-lp-check-xprop-rtl``, ``rxfe4-lp-check-occ-rtl``), and the own checks
+run on its final database with ``make rxfe4-lp-own-checks``.
+
 The variant must drop into the chip in place of release 2.0, so its views are
 compared with release 2.0's in ``build/rxfe4/views``.
 

@@ -218,3 +218,25 @@ corner. A dash means the stage was not reached.
      - 44,521 (rxfe4)
      - 794,840 (rxfe4)
      - `rxfe4 route 1 <rxfe4_route_1.rst>`_, `rxfe4 route 2 <rxfe4_route_2.rst>`_
+   * - rxfe4-lp-breakdown
+     - 1910f77 (release 2.0 sign-off run)
+     - power breakdown of release 2.0, lever estimates
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `rxfe4-lp breakdown <rxfe4_lp_breakdown.rst>`_
+   * - rxfe4-lp-route-1
+     - 10be487
+     - GDS, not signed off (core skew 0.827 ns, clock slew, one trunk fanout)
+     - +0.125
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 91,188 (synthesis, buffers counted)
+     - 780,050
+     - `rxfe4-lp route 1 <rxfe4_lp_route_1.rst>`_

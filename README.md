@@ -29,6 +29,23 @@ blocks with their checks and bad inputs, and the final DEFs of releases 1.0,
 1.1 and 2.0 against their checksums (1d34be9f, 519f9694, f5c92a18) all passed.
 Later commits change documents only. Nothing is pending.
 
+**Release 2.1 in progress: `rxfe4-lp`, not signed off.** `rxfe4-lp` is a
+low-power variant of `rxfe4` for the same chip slot: same function cycle for
+cycle, same abstract, and at most 94.4 mW on the workload (5% below release
+2.0's 99.354 mW). Its own clock trees below every tap and gate, with
+`sg13g2_buf_2` leaves, and clock gates for registers that load rarely bring
+it to 93.658 mW at sign-off (run rxfe4-lp-route-1), 5.7% below release 2.0. Its first full
+pass misses the core clock skew limit: 0.826 ns against 0.6 ns, between the
+head memory's clock (1.806 ns) and the register file's latest leaf
+(2.632 ns), which the placement estimate read as 2.173 and 2.525 ns. Sign-off of that run
+passes 27 checks, among them slack, power and its goal, gatesim, DRC and LVS,
+and fails clocks (clock slew up to 304 ps at 73 register clock pins, against
+150 ps) and electrical (fanout 10 on one trunk buffer, slew 2.559 ns on three
+pins against 2.507 ns). These items and the skew are listed in
+`signoff/pending` and in the run record rxfe4-lp route 1. No clean
+`make signoff` of release 2.1 has run yet, and `make signoff` fails on these
+items until a second pass closes them.
+
 Release 2.0 adds to the first pass of `rxfe4`:
 
 - its hand-off views (GDS, LEF abstract placed four times in R0 and MX,
@@ -130,6 +147,30 @@ commit's flow rebuilds byte for byte.
 | OCC: two full-width pulses per capture, none under 45% | pass | 754 captures at slow and at fast, narrowest phase 49.8% | met |
 | Power, workload activity, typical | none | 99.4 mW | |
 
+## rxfe4-lp targets, first pass of release 2.1
+
+`rxfe4-lp` is `rxfe4` with its own change set (`rxfe4/rxfe4_lp.patch`: clock
+gates for the coefficients, the rank memory's read register, the FIFO offset
+and the register port's pulses) and its own clock trees (specification,
+Low-power variant rxfe4-lp). Its sign-off configuration holds `rxfe4`'s
+limits and its power goal. Figures from run rxfe4-lp-route-1 (flow of commit
+10be487), not signed off. The power breakdown before and after is in the run
+records rxfe4-lp breakdown and rxfe4-lp route 1.
+
+| Target | Limit | rxfe4 2.0 | rxfe4-lp, rxfe4-lp-route-1 | |
+| --- | --- | --- | --- | --- |
+| Power, workload activity, typical | <= 94.4 mW | 99.354 mW | 93.658 mW (-5.7%) | met |
+| of which clock network / sequential / combinational / macros | | 12.37 / 23.16 / 17.88 / 45.94 mW | 7.39 / 22.34 / 17.99 / 45.94 mW | |
+| Setup, func and capture, slow, 5% OCV | >= 0 (aim +0.129 ns) | +0.130 ns | +0.125 ns | met, aim missed |
+| Hold, every mode | >= 0 (aim +0.080 ns) | +0.080 ns | +0.068 ns (fast) | met, aim missed |
+| Core clock insertion, every mode, slow | <= 2.7 ns (aim 2.6 ns) | 2.470 / 2.478 ns | 2.632 / 2.662 ns (func / shift) | met, aim missed |
+| Core clock skew, SRAM clock pins included | <= 0.6 ns | 0.583 ns | 0.827 ns (slow), 0.289 ns (fast) | missed |
+| Clock slew at register clock pins, typical | <= 150 ps | met | 304 ps on 73 of 4,466 pins | missed |
+| Slew, capacitance, fanout | 0 misses | 0 | fanout 10 on one trunk buffer, slew 2.559 ns on three pins (limit 2.507 ns) | missed |
+| ADC clock insertion and skew, slow (aim: no worse than 2.0) | 2.7 / 0.6 ns | 1.535 / 0.187 func, 2.267 / 0.187 shift | 1.456 / 0.129 func, 2.158 / 0.129 shift | met |
+| Abstract equal to release 2.0's | no difference | | no difference | met |
+| Global-route overflow, DRC, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
+
 ## Building
 
 `signoff` (the machine's sign-off command) is a tool this project needs, like
@@ -138,12 +179,15 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command: model tests, `signoff --only lock,design,bench` on release 1.0, `--only lock,design,bench,mutants,coverage` on the patched design of release 1.1 and on `rxfe4`, the `rxfe4` top elaborated with four clusters and refused with three, the flow of both levels through global placement with its checks, and the early sign-off of each; the two levels run side by side and it prints how many steps passed and failed |
+| `.ci/run` | the test command: model tests, `signoff --only lock,design,bench` on release 1.0, `--only lock,design,bench,mutants,coverage` on the patched design of release 1.1, on `rxfe4` and on `rxfe4-lp`, the `rxfe4` top elaborated with four clusters and refused with three, the flow of each level through global placement with its checks, and the early sign-off of each; two lanes run side by side and it prints how many of the twelve steps passed and failed |
 | `make final` | release 1.0: synthesis to GDS in `build/flow/`, each stage redone when its inputs' content changes |
 | `make eco-final` | release 1.1: the patched copy, its synthesis, the proven patch of the release 1.0 database, the route of the touched nets and the final views in `build/eco1/` |
-| `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO and `rxfe4`), the `signoff` command on `rxfe`, `rxfe-eco1` and `rxfe4`, the project's own checks on the ECO and `rxfe4` databases, the hand-off views of both blocks with their checks, and the final DEFs of releases 1.0, 1.1 and 2.0 against their signed-off checksums |
+| `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO, `rxfe4` and `rxfe4-lp`), the `signoff` command on `rxfe`, `rxfe-eco1`, `rxfe4` and `rxfe4-lp`, the project's own checks on the ECO, `rxfe4` and `rxfe4-lp` databases, the hand-off views of every block with their checks, the comparison of `rxfe4-lp`'s views with `rxfe4`'s, and the final DEFs of the releases against their signed-off checksums |
 | `make rxfe4-final` | `rxfe4`: the patched copy, its synthesis and the flow to GDS in `build/rxfe4/flow/` |
 | `make rxfe4-own-checks` | the own checks below on the `rxfe4` database |
+| `make rxfe4-lp-NAME` | `make rxfe4-NAME` on the low-power variant: its patched copy (the `rxfe4` change set and `rxfe4/rxfe4_lp.patch`), its flow settings (`flow/rxfe4_lp/`) and its folders in `build/rxfe4_lp/`, for example `rxfe4-lp-final`, `rxfe4-lp-own-checks`, `rxfe4-lp-views` |
+| `make rxfe4-power-breakdown SIGNOFF_RUN=build/signoff/rxfe4` | the power of a sign-off run by group, unit, macro and clock tree; `rxfe4-power-levers` measures the sizing levers by cell swaps on it, and `rxfe4-power-breakdown-bad` shows the breakdown failing on its bad inputs |
+| `make rxfe4-power-estimate RXFE4_POWER_STAGE=cts` | a stage's power at the typical corner with a sign-off run's workload toggle rates, for judging a lever before routing |
 | `make rxfe4-layer-rc` | fits the wire estimate's layer and via values to the extraction of the `rxfe4` routed database and writes `flow/rxfe4/layer_rc.tcl` |
 | `make rxfe4-rc-compare` | the worst 20 endpoints of setup (slow) and hold (fast) at global route against extraction, on `route.odb` and `droute.odb`; `RXFE4_LAYER_RC=` gives the platform's values |
 | `make eco-own-checks` | the own checks below on the ECO database |
