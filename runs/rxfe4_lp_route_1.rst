@@ -241,3 +241,16 @@ What was stopped or not used
   those cells by the release 1.1 method left 830 violations (759 shorts
   against kept wiring, mostly Metal2), and 47 with the 365 cells near them
   left out, so the variant's flow does not use it.
+
+Released flows
+--------------
+
+The variant runs ``rxfe4``'s stage scripts with its own settings file
+(``flow/rxfe4_lp/settings.tcl``, ``flow/rxfe4_lp/eco_settings.tcl``), and
+every change to a shared script takes effect only through a setting that
+``rxfe4`` and ``rxfe`` do not set, or through objects that their netlists do
+not have (a gate below another gate). ``rxfe4``'s tree stage, run again on
+release 2.0's placement with the scripts of this run, wrote a DEF equal to
+release 2.0's (md5 42c5c2c8). The later stages and the final DEFs of releases
+1.0, 1.1 and 2.0 were not rebuilt in this pass, so their checksums are still
+to be checked by the next ``make signoff``.
