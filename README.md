@@ -27,7 +27,9 @@ folder beside it; it passed for all three in the development checkout. The
 project's own checks on the ECO and `rxfe4` databases, the views of both
 blocks with their checks and bad inputs, and the final DEFs of releases 1.0,
 1.1 and 2.0 against their checksums (1d34be9f, 519f9694, f5c92a18) all passed.
-Later commits change documents only. Nothing is pending.
+The commits after it up to e5353c7 change documents only, and nothing was
+pending for release 2.0. Later commits add `rxfe4-lp`, whose changes to the
+shared flow scripts act only through its own settings.
 
 **Release 2.1 in progress: `rxfe4-lp`, not signed off.** `rxfe4-lp` is a
 low-power variant of `rxfe4` for the same chip slot: same function cycle for
@@ -35,7 +37,7 @@ cycle, same abstract, and at most 94.4 mW on the workload (5% below release
 2.0's 99.354 mW). Its own clock trees below every tap and gate, with
 `sg13g2_buf_2` leaves, and clock gates for registers that load rarely bring
 it to 93.658 mW at sign-off (run rxfe4-lp-route-1), 5.7% below release 2.0. Its first full
-pass misses the core clock skew limit: 0.826 ns against 0.6 ns, between the
+pass misses the core clock skew limit: 0.827 ns against 0.6 ns, between the
 head memory's clock (1.806 ns) and the register file's latest leaf
 (2.632 ns), which the placement estimate read as 2.173 and 2.525 ns. Sign-off of that run
 passes 27 checks, among them slack, power and its goal, gatesim, DRC and LVS,
