@@ -1137,3 +1137,17 @@ built by ``flow/rxfe4_lp/clock_trees.tcl`` instead of the tree builder:
   grows one size, and a gate below another gate gets a delay buffer while its
   registers lead the parent tree's latest by more than 0.15 ns.
 * The branch balance, SRAM clock and repair steps are ``rxfe4``'s.
+* The placement estimate reads long leaf wires short, so the func ECO round
+  sizes the trees again on the extracted wires of the routed database
+  (``flow/rxfe4_lp/eco_clock.tcl``), before its own SRAM clock and repair
+  steps: a clock buffer with more than eight loads hands those with the
+  earliest registers below them to a new buffer beside it; every buffer on a
+  register's or SRAM's clock path grows one drive while the slew at one of
+  its loads is over 0.22 ns at the slow corner (about 0.13 ns at the typical
+  one on these wires); and a gate below another gate whose registers are
+  among the latest is clocked ahead of its delay buffer again, as long as
+  that makes the latest register earlier. The shift round removes the delay
+  buffers that this leaves without loads. In run rxfe4-lp-route-1, without
+  this step, 20 ``sg13g2_buf_2`` leaves gave up to 304 ps of clock slew at
+  the typical corner and the latest register (2.632 ns) made the core skew
+  0.827 ns.

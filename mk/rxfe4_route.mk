@@ -41,7 +41,8 @@ $(eval $(call rxfe4_route_stage,droute,$(RXFE4_FLOW)/route.odb,flow/droute.tcl))
 # A variant's settings for the ECO rounds alone are in a file of their own (RXFE4_ECO_SETTINGS), so that a change
 # there starts the run again from the ECO rounds.
 RXFE4_ECO_SETTINGS ?=
-RXFE4_ECO_INPUTS := flow/route_procs.tcl flow/clock_report.tcl $(SDC_FILES) $(RXFE4_ECO_SETTINGS)
+RXFE4_ECO_SCRIPTS ?=
+RXFE4_ECO_INPUTS := flow/route_procs.tcl flow/clock_report.tcl $(SDC_FILES) $(RXFE4_ECO_SETTINGS) $(RXFE4_ECO_SCRIPTS)
 RXFE4_ECO_ENV := $(if $(RXFE4_ECO_SETTINGS),ECO_SETTINGS=$(abspath $(RXFE4_ECO_SETTINGS)))
 $(eval $(call rxfe4_route_stage,eco,$(RXFE4_FLOW)/droute.odb $(RXFE4_ECO_INPUTS),flow/rxfe4/eco.tcl,$(RXFE4_ECO_ENV) ECO_MODE=func ECO_NAME=eco ECO_FROM=droute))
 $(eval $(call rxfe4_route_stage,eco_shift,$(RXFE4_FLOW)/eco.odb $(RXFE4_ECO_INPUTS),flow/rxfe4/eco.tcl,$(RXFE4_ECO_ENV) ECO_MODE=shift ECO_NAME=eco_shift ECO_FROM=eco))

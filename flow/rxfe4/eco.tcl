@@ -9,6 +9,25 @@ read_constraints [file dirname [info script]]/../../constraints/$mode.sdc
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
+# UNLOADED CLOCK BUFFERS
+# The func round of a variant that sizes its trees here (eco_clock_tree) can leave gate delay buffers without
+# loads. They go before extraction, in a session of their own, as the route stage removes the clock tree
+# stage's.
+if {$mode ne "func" && [setting eco_clock_tree ""] ne ""} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_tree_gate_delay_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} { lappend unloaded $inst }
+  }
+  foreach inst $unloaded {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+  puts "unloaded clock buffers removed: [llength $unloaded]"
+}
+
 # ROUTED TIMING
 # Extracted and scaled as sign-off does, one mode a session, because the register-port budgets refer to
 # each mode's own mean clock arrival.
@@ -38,6 +57,11 @@ if {$mode eq "func"} {
   # read registers. On the extracted wires a buffer at an SRAM clock pin took 0.15 to 0.18 ns, and one for
   # each 0.1 ns of lead put four SRAMs after their read registers.
   source [file dirname [info script]]/../clock_report.tcl
+  # A variant can size and split its clock trees here on the extracted wires first (eco_clock_tree).
+  if {[setting eco_clock_tree ""] ne ""} {
+    source [file dirname [info script]]/../clock_procs.tcl
+    source [file dirname [info script]]/../[setting eco_clock_tree ""]
+  }
   set buffer_delay 0.18
   set latest_register 0.0
   foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "direction == input && is_clock"] {
@@ -79,8 +103,8 @@ if {$mode eq "func"} {
 
   # Setup repair keeps the buffers of the electrical repair. A second electrical repair after it stopped on a
   # net whose global route it could not rebuild (RSZ-0074).
-  repair_design -cap_margin 20
-  repair_timing -setup -setup_margin 0.1 -max_passes 100 -skip_buffer_removal
+  repair_design -cap_margin 20 {*}[setting eco_design_options {}]
+  repair_timing -setup -setup_margin [setting eco_setup_margin 0.1] -max_passes 100 -skip_buffer_removal
 
   # CROSSING PATHS
   # Setup repair leaves the paths under set_max_delay -ignore_clock_latency alone. Where a variant asks for it
@@ -113,10 +137,10 @@ if {$mode eq "func"} {
     }
     report_worst_slack -max
   }
-  repair_timing -hold -hold_margin 0.08
+  repair_timing -hold -hold_margin [setting eco_hold_margin 0.08]
   pad_sram_hold eco 0.1
 } else {
-  repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+  repair_timing -hold -hold_margin [setting eco_hold_margin 0.08] -skip_buffer_removal
 }
 
 # LEGALIZATION

@@ -4,3 +4,21 @@
 # path left under the margin grow. A slew limit of 1.0 ns for the whole electrical repair instead changed 243
 # cells, and detailed routing then stalled at 206 violations.
 set flow_settings(eco_crossing_slew) 0.5
+
+# CLOCK TREES
+# The trees were sized on the placement estimate. In rxfe4-lp-route-1 the extracted wires gave 20 sg13g2_buf_2
+# leaves up to 0.507 ns of slew at the slow corner (304 ps at the typical one, limit 150 ps), the latest core
+# register at 2.632 ns (skew 0.827 ns) and one trunk buffer ten loads. The func round splits, sizes and speeds
+# the trees on the extracted wires first (flow/rxfe4_lp/eco_clock.tcl). A target of 2.35 ns keeps the earliest
+# SRAM clock pin (1.806 ns) within the skew aim of 0.583 ns.
+set flow_settings(eco_clock_tree) rxfe4_lp/eco_clock.tcl
+set flow_settings(eco_clock_slew) 0.22
+set flow_settings(eco_clock_target) 2.35
+
+# MARGINS
+# Sign-off read setup at +0.125 ns and hold at +0.068 ns after rounds repaired to 0.1 and 0.08 ns, against aims of
+# 0.129 and 0.080 ns, and three pins of one net at 2.559 ns of slew against 2.507 ns after the full reroute:
+# setup repair aims at 0.13 ns, hold repair at 0.1 ns, and the electrical repair keeps 10% of slew in hand.
+set flow_settings(eco_setup_margin) 0.13
+set flow_settings(eco_hold_margin) 0.1
+set flow_settings(eco_design_options) {-slew_margin 10}
