@@ -20,9 +20,16 @@ if {$mode ne "func" && [setting eco_clock_tree ""] ne ""} {
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 1} { lappend unloaded $inst }
   }
+  # Cell and nets are dont_touch like the rest of the tree, which bars destroying and disconnecting them.
   foreach inst $unloaded {
     set net [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    set held [expr {$input ne "NULL" && [$input isDoNotTouch]}]
+    if {$input ne "NULL"} { $input setDoNotTouch 0 }
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
+    if {$input ne "NULL"} { $input setDoNotTouch $held }
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
   }
   puts "unloaded clock buffers removed: [llength $unloaded]"
