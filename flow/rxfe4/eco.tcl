@@ -13,26 +13,35 @@ set report_dir $build_dir/reports
 # The func round of a variant that sizes its trees here (eco_clock_tree) can leave gate delay buffers without
 # loads. They go before extraction, in a session of their own, as the route stage removes the clock tree
 # stage's.
-if {$mode ne "func" && [setting eco_clock_tree ""] ne ""} {
-  set unloaded {}
-  foreach inst [$block getInsts] {
+# A gate can have been moved ahead of a chain of two, whose first buffer loses its last load only when the
+# second goes, so the removal repeats until none is left.
+proc unloaded_delay_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clock_tree_gate_delay_* [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 1} { lappend unloaded $inst }
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} { lappend found $inst }
   }
+  return $found
+}
+if {$mode ne "func" && [setting eco_clock_tree ""] ne ""} {
+  set removed 0
   # Cell and nets are dont_touch like the rest of the tree, which bars destroying and disconnecting them.
-  foreach inst $unloaded {
-    set net [[$inst findITerm X] getNet]
-    set input [[$inst findITerm A] getNet]
-    set held [expr {$input ne "NULL" && [$input isDoNotTouch]}]
-    if {$input ne "NULL"} { $input setDoNotTouch 0 }
-    if {$net ne "NULL"} { $net setDoNotTouch 0 }
-    $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-    if {$input ne "NULL"} { $input setDoNotTouch $held }
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  while {[llength [set unloaded [unloaded_delay_buffers]]]} {
+    foreach inst $unloaded {
+      set net [[$inst findITerm X] getNet]
+      set input [[$inst findITerm A] getNet]
+      set held [expr {$input ne "NULL" && [$input isDoNotTouch]}]
+      if {$input ne "NULL"} { $input setDoNotTouch 0 }
+      if {$net ne "NULL"} { $net setDoNotTouch 0 }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      if {$input ne "NULL"} { $input setDoNotTouch $held }
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+    }
   }
-  puts "unloaded clock buffers removed: [llength $unloaded]"
+  puts "unloaded clock buffers removed: $removed"
 }
 
 # ROUTED TIMING
