@@ -368,9 +368,14 @@ failing case, and the plan was fixed for each.
      - Aims are setup not below +0.129 ns, hold not below +0.080 ns, core
        skew at most 0.583 ns and core insertion at most 2.6 ns. Upper levels
        go before leaves shrink, and every tree buffer is sized against the
-       clock slew limit with the fanout limit of 8 held by construction.
+       clock slew limit with the fanout limit of 8 held by construction. The
+       placement estimate read long leaf wires short (run rxfe4-lp-route-1:
+       304 ps of clock slew, skew 0.827 ns, ten loads on one trunk buffer), so
+       the func ECO round sizes the trees again on the extracted wires and
+       splits any clock buffer over eight loads.
      - clock tree check of ``rxfe4-lp`` in every mode and corner, its
-       sign-off
+       sign-off (run record rxfe4-lp route 2: skew 0.500 ns, clock slew
+       134.9 ps, no fanout miss)
    * - L5
      - The chip balances its tree against the Liberty clock tree path of each
        clock pin, and the port budgets count from registers inside the trees

@@ -240,3 +240,14 @@ corner. A dash means the stage was not reached.
      - 91,188 (synthesis, buffers counted)
      - 780,050
      - `rxfe4-lp route 1 <rxfe4_lp_route_1.rst>`_
+   * - rxfe4-lp-route-2
+     - 0722b36
+     - GDS, not signed off (one Metal5 short and one slew miss over the rank memory)
+     - +0.114
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 91,188 (synthesis, buffers counted)
+     - 780,388
+     - `rxfe4-lp route 2 <rxfe4_lp_route_2.rst>`_

@@ -36,17 +36,19 @@ low-power variant of `rxfe4` for the same chip slot: same function cycle for
 cycle, same abstract, and at most 94.4 mW on the workload (5% below release
 2.0's 99.354 mW). Its own clock trees below every tap and gate, with
 `sg13g2_buf_2` leaves, and clock gates for registers that load rarely bring
-it to 93.658 mW at sign-off (run rxfe4-lp-route-1), 5.7% below release 2.0. Its first full
-pass misses the core clock skew limit: 0.827 ns against 0.6 ns, between the
-head memory's clock (1.806 ns) and the register file's latest leaf
-(2.632 ns), which the placement estimate read as 2.173 and 2.525 ns. Sign-off of that run
-passes 27 checks, among them slack, power and its goal, gatesim, DRC and LVS,
-and fails clocks (clock slew up to 304 ps at 73 register clock pins, against
-150 ps) and electrical (fanout 10 on one trunk buffer, slew 2.559 ns on three
-pins against 2.507 ns). These items and the skew are listed in
-`signoff/pending` and in the run record rxfe4-lp route 1. No clean
-`make signoff` of release 2.1 has run yet, and `make signoff` fails on these
-items until a second pass closes them.
+it under the target (run rxfe4-lp-route-1: 93.658 mW at sign-off). The first
+pass missed the clock limits because its trees were sized on the placement
+estimate. The second pass (run rxfe4-lp-route-2) sizes them again on the
+extracted wires in the func ECO round: core skew 0.500 ns at the slow corner
+in every mode (first pass 0.827 ns, limit 0.6 ns), core insertion 2.311 ns
+(func) and 2.340 ns (shift), and no clock slew or fanout miss. Its sign-off
+still fails on two items, both over the rank memory in the band, where only
+TopMetal1 crosses north to south and global routing counts every track: one
+Metal5 short of a signal net to VSS that detailed routing left (routing and
+LVS), and one net that crosses the memory with 2.585 ns of slew at four pins
+against 2.507 ns (electrical). These are listed in `signoff/pending` and in the
+run record rxfe4-lp route 2. No clean `make signoff` of release 2.1 has run
+yet, and `make signoff` fails on these items until a third pass closes them.
 
 Release 2.0 adds to the first pass of `rxfe4`:
 
@@ -149,29 +151,32 @@ commit's flow rebuilds byte for byte.
 | OCC: two full-width pulses per capture, none under 45% | pass | 754 captures at slow and at fast, narrowest phase 49.8% | met |
 | Power, workload activity, typical | none | 99.4 mW | |
 
-## rxfe4-lp targets, first pass of release 2.1
+## rxfe4-lp targets, second pass of release 2.1
 
 `rxfe4-lp` is `rxfe4` with its own change set (`rxfe4/rxfe4_lp.patch`: clock
 gates for the coefficients, the rank memory's read register, the FIFO offset
 and the register port's pulses) and its own clock trees (specification,
 Low-power variant rxfe4-lp). Its sign-off configuration holds `rxfe4`'s
-limits and its power goal. Figures from run rxfe4-lp-route-1 (flow of commit
-10be487), not signed off. The power breakdown before and after is in the run
-records rxfe4-lp breakdown and rxfe4-lp route 1.
+limits and its power goal. Figures from runs rxfe4-lp-route-1 (flow of commit
+10be487) and rxfe4-lp-route-2 (flow of commit 0722b36), neither signed off.
+The power breakdown before and after is in the run records rxfe4-lp
+breakdown, rxfe4-lp route 1 and rxfe4-lp route 2.
 
-| Target | Limit | rxfe4 2.0 | rxfe4-lp, rxfe4-lp-route-1 | |
-| --- | --- | --- | --- | --- |
-| Power, workload activity, typical | <= 94.4 mW | 99.354 mW | 93.658 mW (-5.7%) | met |
-| of which clock network / sequential / combinational / macros | | 12.37 / 23.16 / 17.88 / 45.94 mW | 7.39 / 22.34 / 17.99 / 45.94 mW | |
-| Setup, func and capture, slow, 5% OCV | >= 0 (aim +0.129 ns) | +0.130 ns | +0.125 ns | met, aim missed |
-| Hold, every mode | >= 0 (aim +0.080 ns) | +0.080 ns | +0.068 ns (fast) | met, aim missed |
-| Core clock insertion, every mode, slow | <= 2.7 ns (aim 2.6 ns) | 2.470 / 2.478 ns | 2.632 / 2.662 ns (func / shift) | met, aim missed |
-| Core clock skew, SRAM clock pins included | <= 0.6 ns | 0.583 ns | 0.827 ns (slow), 0.289 ns (fast) | missed |
-| Clock slew at register clock pins, typical | <= 150 ps | met | 304 ps on 73 of 4,466 pins | missed |
-| Slew, capacitance, fanout | 0 misses | 0 | fanout 10 on one trunk buffer, slew 2.559 ns on three pins (limit 2.507 ns) | missed |
-| ADC clock insertion and skew, slow (aim: no worse than 2.0) | 2.7 / 0.6 ns | 1.535 / 0.187 func, 2.267 / 0.187 shift | 1.456 / 0.129 func, 2.158 / 0.129 shift | met |
-| Abstract equal to release 2.0's | no difference | | no difference | met |
-| Global-route overflow, DRC, LVS | 0 | 0, 0, clean | 0, 0, clean | met |
+| Target | Limit | rxfe4 2.0 | rxfe4-lp-route-1 | rxfe4-lp-route-2 | |
+| --- | --- | --- | --- | --- | --- |
+| Power, workload activity, typical | <= 94.4 mW | 99.354 mW | 93.658 mW | 93.637 mW (-5.8%) | met |
+| of which clock network / sequential / combinational / macros | | 12.37 / 23.16 / 17.88 / 45.94 mW | 7.39 / 22.34 / 17.99 / 45.94 mW | 7.36 / 22.34 / 18.00 / 45.94 mW | |
+| Setup, func and capture, slow, 5% OCV | >= 0 (aim +0.129 ns) | +0.130 ns | +0.125 ns | +0.114 ns | met, aim missed |
+| Hold, every mode | >= 0 (aim +0.080 ns) | +0.080 ns | +0.068 ns (fast) | +0.088 ns (fast) | met |
+| Core clock insertion, every mode, slow | <= 2.7 ns (aim 2.6 ns) | 2.470 / 2.478 ns | 2.632 / 2.662 ns | 2.311 / 2.340 ns (func / shift) | met |
+| Core clock skew, SRAM clock pins included | <= 0.6 ns (aim 0.583, open aim 0.50) | 0.583 ns | 0.827 ns | 0.500 ns (slow), 0.210 ns (fast) | met |
+| Clock slew at register clock pins, typical | <= 150 ps | met | 304 ps on 73 of 4,466 pins | 134.9 ps | met |
+| Slew, capacitance, fanout | 0 misses | 0 | fanout 10 on one trunk buffer, slew 2.559 ns on three pins | slew 2.585 ns on four pins of one net across the rank memory (limit 2.507 ns) | missed |
+| ADC clock insertion and skew, slow (aim: no worse than 2.0) | 2.7 / 0.6 ns | 1.535 / 0.187 func, 2.267 / 0.187 shift | 1.456 / 0.129 func, 2.158 / 0.129 shift | 1.456 / 0.132 func, 2.161 / 0.132 shift | met |
+| Abstract equal to release 2.0's | no difference | | no difference | no difference | met |
+| Liberty arcs moved over 0.10 ns (printed, not a limit) | | | 1,398, at most 1.62 ns | 1,309, at most 1.26 ns | |
+| Global-route overflow, DRC | 0 | 0, 0 | 0, 0 | 0, 0 | met |
+| Routing shorts, LVS | 0, clean | 0, clean | 0, clean | one Metal5 short to VSS over the rank memory | missed |
 
 ## Building
 
