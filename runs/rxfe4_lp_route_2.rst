@@ -215,8 +215,11 @@ Sign-off of the final database (``signoff run signoff/rxfe4_lp.toml --record``):
 
 The clock slew and fanout items that run 1 left now pass, and their pending
 rows, which sign-off fails once nothing fails under them, were removed after
-this run, with the own clock tree check's row. Two faults remain, both over
-the rank memory:
+this run, with the own clock tree check's row, and the two faults below were
+listed. With that list, ``signoff run signoff/rxfe4_lp.toml --only
+clocks,electrical,routing,lvs`` on the same database passed clocks (27 of 27)
+and gave electrical, routing and LVS as OPEN; every other group passed in the
+full run above. Two faults remain, both over the rank memory:
 
 * net ``_002010_`` (to a hold buffer) has one Metal5 short to a VSS strap at
   (1879.2, 1044.5) um, the last of the three violations that the shift round's
