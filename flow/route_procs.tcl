@@ -24,3 +24,16 @@ proc repair_antennas_held {args} {
   repair_antennas {*}$args
   foreach net $held { $net setDoNotTouch 1 }
 }
+
+# Over the rank memory only TopMetal1 runs north to south, two of its wires need 3.28 um of width and space
+# where its tracks are 2.28 um apart, and global routing counts every track there (run record rxfe4 route 2).
+# A variant can give global routing a share of them (rank_topmetal1_adjustment, for example 0.5); rxfe4 and
+# rxfe keep their global routing.
+proc rank_memory_adjustment {} {
+  set adjustment [setting rank_topmetal1_adjustment ""]
+  if {$adjustment eq ""} { return }
+  set box [[[ord::get_db_block] findInst u_rank_engine.u_rank.u_ram] getBBox]
+  set_global_routing_region_adjustment [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    { ord::dbu_to_microns $dbu }] -layer TopMetal1 -adjustment $adjustment
+  puts "TopMetal1 over the rank memory: global routing adjustment $adjustment"
+}

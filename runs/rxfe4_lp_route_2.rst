@@ -293,9 +293,16 @@ Next
 
 Both faults sit where global routing counts every TopMetal1 track over the rank
 memory. The next pass gives that memory's TopMetal1 half its tracks in the
-variant's global routing (run record rxfe4 route 2), which also shortens the
-variant's detailed routes, and reads the nets that cross the memory again
-before the ECO rounds.
+variant's global routing, in the route stage and in both ECO rounds
+(``rank_topmetal1_adjustment`` in ``flow/rxfe4_lp/settings.tcl``, the method of
+run record rxfe4 route 2), and reads the nets that cross the memory again
+before the ECO rounds. Tried after this run on the same tree stage's database
+(global route, then six iterations of detailed routing on six threads): the
+violations went 9,946, 1,112, 785, 7, 1, 1 and 0, against 10,121, 1,548,
+1,196, 307, 272, 259 and 248 without it (eight threads); setup at global
+route stayed at -1.06 ns (the crossing bound that the func round mends) and
+hold read -0.19 ns against -0.08 ns. The variant's flow has not yet run with it
+to the end.
 
 Released flows
 --------------

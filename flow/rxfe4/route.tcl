@@ -34,6 +34,7 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+rank_memory_adjustment
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose
