@@ -47,8 +47,12 @@ TopMetal1 crosses north to south and global routing counts every track: one
 Metal5 short of a signal net to VSS that detailed routing left (routing and
 LVS), and one net that crosses the memory with 2.585 ns of slew at four pins
 against 2.507 ns (electrical). These are listed in `signoff/pending` and in the
-run record rxfe4-lp route 2. No clean `make signoff` of release 2.1 has run
-yet, and `make signoff` fails on these items until a third pass closes them.
+run record rxfe4-lp route 2. The variant's flow now gives global routing half
+the TopMetal1 tracks over that memory, which ended six detailed-route
+iterations on the same tree stage's database with no violation (248 without
+it); the full flow has not run with it yet. No clean `make signoff` of release
+2.1 has run yet, and `make signoff` fails on these items until a third pass
+closes them.
 
 Release 2.0 adds to the first pass of `rxfe4`:
 
