@@ -66,6 +66,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 rank_memory_adjustment
 global_route -start_incremental
+# Nets that detour round a memory first get a buffer at their driver, where a variant asks for it
+# (eco_detour_slew), so that the repairs below time the new cells.
+if {[setting eco_detour_slew ""] ne ""} {
+  source [file dirname [info script]]/../rxfe4_lp/eco_detour.tcl
+  buffer_detour_nets eco_${mode}_detour
+}
 if {$mode eq "func"} {
   # SRAM CLOCK LEAD
   # Each SRAM clock pin must lie within 0.6 ns of the latest core register, since the skew limit counts SRAM

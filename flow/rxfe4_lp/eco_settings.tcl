@@ -22,3 +22,10 @@ set flow_settings(eco_clock_target) 2.35
 set flow_settings(eco_setup_margin) 0.13
 set flow_settings(eco_hold_margin) 0.1
 set flow_settings(eco_design_options) {-slew_margin 10}
+
+# DETOURS
+# In the third pass the rounds' electrical repair left eight nets beside the rank memory at 2.0 to 2.9 ns of
+# slew at the slow corner on the extracted wires, and after the last full reroute seven pins of four of them
+# were over the limit of 2.507 ns, the worst at 2.67 ns. The same nets moved by up to 0.4 ns from one reroute
+# to the next. Each round buffers every net over 1.8 ns at its driver (flow/rxfe4_lp/eco_detour.tcl).
+set flow_settings(eco_detour_slew) 1.8
