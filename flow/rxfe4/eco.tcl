@@ -164,6 +164,9 @@ if {$mode eq "func"} {
   pad_sram_hold eco 0.1
 } else {
   repair_timing -hold -hold_margin [setting eco_hold_margin 0.08] -skip_buffer_removal
+  # A variant can give each memory input pin still under a margin of its own a delay cell beside the pin
+  # (eco_shift_sram_hold), whose delay the full reroute below does not change.
+  if {[setting eco_shift_sram_hold ""] ne ""} { pad_sram_hold eco_shift [setting eco_shift_sram_hold ""] }
 }
 
 # LEGALIZATION

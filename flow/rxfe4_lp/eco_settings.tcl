@@ -27,5 +27,15 @@ set flow_settings(eco_design_options) {-slew_margin 10}
 # In the third pass the rounds' electrical repair left eight nets beside the rank memory at 2.0 to 2.9 ns of
 # slew at the slow corner on the extracted wires, and after the last full reroute seven pins of four of them
 # were over the limit of 2.507 ns, the worst at 2.67 ns. The same nets moved by up to 0.4 ns from one reroute
-# to the next. Each round buffers every net over 1.8 ns at its driver (flow/rxfe4_lp/eco_detour.tcl).
+# to the next. Each round gives every net over 1.8 ns a stronger driver (flow/rxfe4_lp/eco_detour.tcl). With
+# that alone, the fourth pass left one rank memory data pin at 1.036 ns against its own limit of 0.595 ns, so
+# a memory input pin over 0.45 ns counts too.
 set flow_settings(eco_detour_slew) 1.8
+set flow_settings(eco_detour_macro_slew) 0.45
+
+# MEMORY HOLD
+# The fourth and fifth passes read hold at +0.067 ns at the fast corner at sign-off, against the aim of
+# +0.080 ns, on two rank memory data pins (A_DIN[13] and [15], from the read register): the shift round had
+# repaired hold to 0.1 ns, and its full reroute took 0.03 ns. Every other endpoint stayed over 0.098 ns. The
+# shift round puts a delay cell beside each memory input pin under 0.15 ns of hold after its repair.
+set flow_settings(eco_shift_sram_hold) 0.15
