@@ -1151,3 +1151,32 @@ built by ``flow/rxfe4_lp/clock_trees.tcl`` instead of the tree builder:
   this step, 20 ``sg13g2_buf_2`` leaves gave up to 304 ps of clock slew at
   the typical corner and the latest register (2.632 ns) made the core skew
   0.827 ns.
+
+Routing and ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The variant keeps ``rxfe4``'s route and ECO rounds, with three additions of
+its own, each switched on in ``flow/rxfe4_lp/settings.tcl`` or
+``flow/rxfe4_lp/eco_settings.tcl``:
+
+* Over the rank memory only TopMetal1 runs north to south, and global routing
+  counts every one of its tracks there, although two wires need 3.28 um on
+  its 2.28 um pitch. The variant's global routing, in the route stage and in
+  both ECO rounds, gets half of them (``rank_topmetal1_adjustment``). Without
+  that, its detailed routes took 30 to 64 iterations and one left a Metal5
+  short over the memory (run record rxfe4-lp route 2).
+* Nets that the router takes round a memory are longer than the Steiner tree
+  by which the resizer's electrical repair measures them. At the start of
+  each ECO round, every net with a pin over 1.8 ns of slew at the slow corner
+  on the extracted wires, or a memory input pin over 0.45 ns (its limit is
+  0.595 ns), gets a stronger driver: a buffer or inverter under drive 4 grows
+  to drive 4, and any other driver gets an ``sg13g2_buf_4`` beside it
+  (``eco_detour_slew``, ``eco_detour_macro_slew``,
+  ``flow/rxfe4_lp/eco_detour.tcl``).
+* The memories' input pins need up to 1.4 ns of hold at the fast corner, and
+  the shift round's full reroute took up to 0.03 ns from two rank memory data
+  pins that its repair had brought to 0.1 ns. After its hold repair, the shift
+  round puts a delay cell beside each memory input pin still under 0.15 ns
+  (``eco_shift_sram_hold``), as the func round does under 0.1 ns.
+
+Run record rxfe4-lp route 3 gives what each of these did.

@@ -1,6 +1,7 @@
 # POWER BREAKDOWN
 # The power of a sign-off run by group, unit, macro and clock tree, read from its instance table and activity,
-# with the connectivity and register clock-pin power of its database.
+# with the connectivity and register clock-pin power of its database. The breakdown is written to a file and
+# printed, and the target fails when the script does (through a pipe to tee it passed on a missing report).
 SIGNOFF_RUN ?= build/signoff/rxfe4
 POWER_DIR ?= build/power
 POWER_VARS := SIGNOFF_RUN=$(abspath $(SIGNOFF_RUN)) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
@@ -10,7 +11,8 @@ rxfe4-power-breakdown:
 	@mkdir -p $(POWER_DIR)
 	$(POWER_VARS) POWER_CELLS=$(POWER_DIR) openroad -exit -no_init -threads 4 scripts/power_cells.tcl \
 	  > $(POWER_DIR)/cells.log 2>&1 || { tail -20 $(POWER_DIR)/cells.log; exit 1; }
-	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_RUN) $(POWER_DIR) --swap-lists $(POWER_DIR)/swaps | tee $(POWER_DIR)/breakdown.txt
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_RUN) $(POWER_DIR) --swap-lists $(POWER_DIR)/swaps \
+	  > $(POWER_DIR)/breakdown.txt 2>&1; status=$$?; cat $(POWER_DIR)/breakdown.txt; exit $$status
 
 # Each sizing lever swaps its cells on the release database and sums the power again, one thread each and four
 # at a time.

@@ -88,7 +88,7 @@ rxfe4-check-clusters-bad: $(RXFE4_SRC)/patched
 
 # RELEASE DEFS
 # rxfe4 shares the release flow scripts, so the final DEFs of release 1.0 and 1.1 are held to the checksums of
-# their signed-off runs, and rxfe4's to that of release 2.0.
+# their signed-off runs, rxfe4's to that of release 2.0, and rxfe4-lp's to that of release 2.1.
 RELEASE_DEF_SUMS := signoff/release_defs.md5
 
 .PHONY: check-release-defs check-release-defs-bad
