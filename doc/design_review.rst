@@ -374,8 +374,9 @@ failing case, and the plan was fixed for each.
        the func ECO round sizes the trees again on the extracted wires and
        splits any clock buffer over eight loads.
      - clock tree check of ``rxfe4-lp`` in every mode and corner, its
-       sign-off (run record rxfe4-lp route 2: skew 0.500 ns, clock slew
-       134.9 ps, no fanout miss)
+       sign-off (run record rxfe4-lp route 3: skew 0.479 ns, insertion
+       2.294 ns func and 2.328 ns shift, clock slew 134.0 ps, no fanout
+       miss, setup +0.156 ns, hold +0.093 ns)
    * - L5
      - The chip balances its tree against the Liberty clock tree path of each
        clock pin, and the port budgets count from registers inside the trees

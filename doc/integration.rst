@@ -689,19 +689,24 @@ Low-power variant rxfe4-lp
 ``rxfe4-lp`` takes the place of ``rxfe4`` in the same chip slot at less
 power. Its views carry the same names (``rxfe4``), and its abstract is that of
 release 2.0: ``make rxfe4-lp-compare-abstract`` finds no difference in size,
-pins, layers, shapes, obstructions or the TopMetal1 supply straps, only one
-antenna note (``clk_cfg``'s entries in another order). The chip places,
-supplies and tests it as ``rxfe4``. What differs is its power, the clock tree
+pins, layers, shapes, obstructions or the TopMetal1 supply straps, only six
+antenna notes: ``clk_cfg``'s entries in another order, and the diffusion area
+behind ``scan_in[1]`` to ``scan_in[5]``, whose input cells changed. The first
+three now carry 6.0462 um2 of diffusion on TopMetal1 (2.0154 before), and
+``scan_in[4]`` and ``scan_in[5]`` none (2.0154 before), with the same gate
+area, so the chip's antenna check of the nets to those two pins must count
+no diode inside the block. The chip places, supplies and tests it as
+``rxfe4``. What differs is its power, the clock tree
 path of each clock pin and the timing of its ports, and the chip must take
-its Liberty views and time again. The figures below are from the second
-pass, run rxfe4-lp-route-2, which is not signed off (run record rxfe4-lp
-route 2); the first pass's are in run record rxfe4-lp route 1.
+its Liberty views and time again. The figures below are from run
+rxfe4-lp-route-3, signed off (run record rxfe4-lp route 3); the earlier
+passes' are in run records rxfe4-lp route 1 and rxfe4-lp route 2.
 
 Power
 ~~~~~
 
 The grid and supply pins are those of ``rxfe4``. Sign-off of
-rxfe4-lp-route-2 draws 93.6 mW on the workload run (typical corner), against
+rxfe4-lp-route-3 draws 93.7 mW on the workload run (typical corner), against
 99.4 mW for ``rxfe4``, and gives a worst static drop of 0.107% of the supply
 from the block's pins (``rxfe4``: 0.09%). The chip grid may therefore drop at
 most 2.89% (34.7 mV) down to the pins.
@@ -711,9 +716,9 @@ Clock tree paths
 
 ``make rxfe4-lp-compare-liberty`` writes every difference of the Liberty
 views from release 2.0's to ``build/rxfe4_lp/compare/liberty.txt``. The clock
-tree paths change as follows (rise, in ns, release 2.0 to rxfe4-lp-route-2):
+tree paths change as follows (rise, in ns, release 2.0 to rxfe4-lp-route-3):
 
-.. list-table:: Latest clock tree path, rising edge, rxfe4-lp-route-2 against rxfe4-route-1 (ns)
+.. list-table:: Latest clock tree path, rising edge, rxfe4-lp-route-3 against rxfe4-route-1 (ns)
    :header-rows: 1
 
    * - Clock
@@ -723,42 +728,44 @@ tree paths change as follows (rise, in ns, release 2.0 to rxfe4-lp-route-2):
      - Fast
    * - ``clk_core``
      - func, capture
-     - 2.263 to 2.121 (-0.142)
-     - 1.423 to 1.357 (-0.066)
-     - 0.946 to 0.921 (-0.025)
+     - 2.263 to 2.102 (-0.161)
+     - 1.423 to 1.340 (-0.083)
+     - 0.946 to 0.908 (-0.038)
    * - ``adc_clk``
      - func, capture
-     - 1.440 to 1.361 (-0.079)
-     - 0.897 to 0.848 (-0.050)
-     - 0.593 to 0.556 (-0.037)
+     - 1.440 to 1.362 (-0.078)
+     - 0.897 to 0.848 (-0.049)
+     - 0.593 to 0.556 (-0.036)
    * - ``clk_cfg``
      - func, capture
-     - 0.872 to 0.774 (-0.098)
-     - 0.542 to 0.486 (-0.057)
-     - 0.351 to 0.320 (-0.031)
+     - 0.872 to 0.847 (-0.025)
+     - 0.542 to 0.529 (-0.014)
+     - 0.351 to 0.347 (-0.003)
    * - ``scan_clk``
      - shift
-     - 2.290 to 2.132 (-0.158)
-     - 1.433 to 1.362 (-0.071)
-     - 0.964 to 0.927 (-0.036)
+     - 2.290 to 2.158 (-0.132)
+     - 1.433 to 1.348 (-0.085)
+     - 0.964 to 0.916 (-0.048)
 
-The earliest paths move by at most 0.085 ns (``scan_clk``, falling edge,
+The earliest paths move by at most 0.080 ns (``scan_clk``, falling edge,
 shift, slow), inside the 0.10 ns aim, and ``clk_core``'s (the OCC control
-flip-flops) by less than 0.01 ns. The
-latest ``clk_core`` and ``scan_clk`` paths are earlier by more than the
-0.10 ns aim at the slow corner (in the first pass they were later by 0.164
-and 0.148 ns), so a chip that balances its tree against release 2.0's views
-must balance ``clk_core`` and ``scan_clk`` again for this block.
+flip-flops) by less than 0.01 ns. The latest ``clk_core`` and ``scan_clk``
+paths are earlier by more than the 0.10 ns aim at the slow corner (0.161 and
+0.193 ns for ``clk_core``'s rising and falling edges, 0.132 and 0.174 ns for
+``scan_clk``'s; in the first pass they were later by 0.164 and 0.148 ns), and
+``adc_clk``'s falling edge by 0.106 ns, so a chip that balances its tree
+against release 2.0's views must balance ``clk_core``, ``scan_clk`` and
+``adc_clk`` again for this block.
 
 Timing at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every port arc of the views differs from release 2.0's, because the variant
-is placed and routed anew from its own netlist. Per mode and corner, 129 to
-427 table entries move by more than 0.10 ns (1,309 arcs in all), at most
-1.26 ns (setup of ``cfg_wdata[10]`` against ``scan_clk``, shift, slow). The
-ports with the most such entries are ``cfg_wdata``, ``afe_data``,
-``cfg_rdata``, ``cfg_addr``, ``scan_in`` and ``fft_data``. Every arc stays
+is placed and routed anew from its own netlist. Per mode and corner, 86 to
+237 arcs move by more than 0.10 ns (1,382 in all), at most 1.149 ns (setup of
+``cfg_wdata[18]`` against ``scan_clk``, shift, slow). The ports with the most
+such entries are ``afe_data``, ``cfg_wdata``, ``cfg_rdata``, ``cfg_addr``,
+``scan_in`` and ``fft_data``. Every arc stays
 within the port budgets of ``rxfe4`` (sign-off's ``slack`` check), so a chip that meets those budgets needs no change, but a
 chip timed on release 2.0's views must be timed again on the variant's. The
 registers that the budgets count from are chosen by the same rule as for

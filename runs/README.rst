@@ -251,3 +251,14 @@ corner. A dash means the stage was not reached.
      - 91,188 (synthesis, buffers counted)
      - 780,388
      - `rxfe4-lp route 2 <rxfe4_lp_route_2.rst>`_
+   * - rxfe4-lp-route-3
+     - 17f2aac
+     - GDS, SIGNOFF PASS in the development checkout (29 passed)
+     - +0.156
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 91,188 (synthesis, buffers counted)
+     - 781,582
+     - `rxfe4-lp route 3 <rxfe4_lp_route_3.rst>`_
