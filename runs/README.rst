@@ -262,3 +262,14 @@ corner. A dash means the stage was not reached.
      - 91,188 (synthesis, buffers counted)
      - 781,582
      - `rxfe4-lp route 3 <rxfe4_lp_route_3.rst>`_
+   * - release-2.1
+     - 876159d (clean checkout, make signoff)
+     - GDS of every level, SIGNOFF PASS for rxfe, rxfe-eco1, rxfe4 and rxfe4-lp, final DEFs of releases 1.0, 1.1, 2.0 and 2.1 unchanged
+     - +0.156 (rxfe4-lp)
+     - 0
+     - +0.093 (rxfe4-lp)
+     - 0
+     - 0
+     - 91,188 (rxfe4-lp, synthesis, buffers counted)
+     - 781,582 (rxfe4-lp)
+     - `rxfe4-lp route 3 <rxfe4_lp_route_3.rst>`_

@@ -313,6 +313,18 @@ shared script had changed in commit f6bcd2e) and wrote release 2.0's final DEF
 the same shift round database, so its final stage did not run again. Releases
 1.0 and 1.1 use none of the changed scripts.
 
+Clean checkout
+--------------
+
+One ``make signoff`` from a clean checkout of commit 876159d took 98 minutes
+on 15 cores. It rebuilt ``rxfe4-lp``'s final DEF byte for byte as above (md5
+035f24fd) and the final DEFs of releases 1.0, 1.1 and 2.0 as signed off, and
+ended in SIGNOFF PASS for ``rxfe`` (30 passed), ``rxfe-eco1`` (31 passed),
+``rxfe4`` (30 passed) and ``rxfe4-lp`` (30 passed, its recorded figures
+matched), with the own checks of the ECO, ``rxfe4`` and ``rxfe4-lp``
+databases, every level's views and view checks, the comparison of the
+variant's views with release 2.0's and the release DEF checksums passing.
+
 Not run here
 ------------
 

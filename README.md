@@ -19,40 +19,37 @@ memories of clusters 0 and 1 and of the search along the north edge, of
 clusters 2 and 3 and the extension head along the south edge, the rank memory
 in the band.*
 
-**Status: release 2.0, signed off.** One `make signoff` from a clean checkout
-of commit 1910f77 (84 minutes on 15 cores) rebuilt all three levels and gave
-SIGNOFF PASS for `rxfe` (29 passed), `rxfe-eco1` (30 passed) and `rxfe4` (29
-passed). `lock` was not applicable there, because that checkout had no lock
-folder beside it; it passed for all three in the development checkout. The
-project's own checks on the ECO and `rxfe4` databases, the views of both
-blocks with their checks and bad inputs, and the final DEFs of releases 1.0,
-1.1 and 2.0 against their checksums (1d34be9f, 519f9694, f5c92a18) all passed.
-The commits after it up to e5353c7 change documents only, and nothing was
-pending for release 2.0. Later commits add `rxfe4-lp`, whose changes to the
-shared flow scripts act only through its own settings.
+**Status: release 2.1, signed off.** One `make signoff` from a clean
+checkout of commit 876159d (98 minutes on 15 cores) rebuilt all
+four configurations and gave SIGNOFF PASS for `rxfe` (30 passed),
+`rxfe-eco1` (31 passed), `rxfe4` (30 passed) and `rxfe4-lp`
+(30 passed). The project's own checks on the ECO, `rxfe4` and
+`rxfe4-lp` databases, the views of every block with their checks and bad
+inputs, the comparison of `rxfe4-lp`'s abstract and Liberty views with
+release 2.0's, and the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against
+their checksums (1d34be9f, 519f9694, f5c92a18, 035f24fd) all passed. Nothing
+is pending. The commits after it change documents only. Release 2.0 was
+signed off the same way at commit 1910f77.
 
-**Release 2.1 in progress: `rxfe4-lp`, not signed off.** `rxfe4-lp` is a
-low-power variant of `rxfe4` for the same chip slot: same function cycle for
-cycle, same abstract, and at most 94.4 mW on the workload (5% below release
-2.0's 99.354 mW). Its own clock trees below every tap and gate, with
-`sg13g2_buf_2` leaves, and clock gates for registers that load rarely bring
-it under the target (run rxfe4-lp-route-1: 93.658 mW at sign-off). The first
-pass missed the clock limits because its trees were sized on the placement
-estimate. The second pass (run rxfe4-lp-route-2) sizes them again on the
-extracted wires in the func ECO round: core skew 0.500 ns at the slow corner
-in every mode (first pass 0.827 ns, limit 0.6 ns), core insertion 2.311 ns
-(func) and 2.340 ns (shift), and no clock slew or fanout miss. Its sign-off
-still fails on two items, both over the rank memory in the band, where only
-TopMetal1 crosses north to south and global routing counts every track: one
-Metal5 short of a signal net to VSS that detailed routing left (routing and
-LVS), and one net that crosses the memory with 2.585 ns of slew at four pins
-against 2.507 ns (electrical). These are listed in `signoff/pending` and in the
-run record rxfe4-lp route 2. The variant's flow now gives global routing half
-the TopMetal1 tracks over that memory, which ended six detailed-route
-iterations on the same tree stage's database with no violation (248 without
-it); the full flow has not run with it yet. No clean `make signoff` of release
-2.1 has run yet, and `make signoff` fails on these items until a third pass
-closes them.
+**Release 2.1: `rxfe4-lp`.** A low-power variant of `rxfe4` for the same
+chip slot: the same function cycle for cycle, the same abstract (but for six
+antenna notes on scan and clock inputs), and at most
+94.4 mW on the workload (5% below release 2.0's 99.354 mW). Its own clock
+trees below every tap and gate, with `sg13g2_buf_2` leaves sized again on
+the extracted wires in the func ECO round, and clock gates for registers that
+load rarely bring it to 93.705 mW at sign-off (clock network 7.40 mW against
+12.37 mW, registers 22.35 against 23.16 mW). It meets every locked limit and
+every aim of the job: setup +0.156 ns (aim +0.129), hold +0.093 ns (aim
++0.080), core skew 0.479 ns and insertion 2.294 / 2.328 ns (func / shift) at
+the slow corner, adc 1.457 / 0.131 ns, clock slew 134.0 ps (run record
+rxfe4-lp route 3). Three changes of its own closed the last faults over the
+rank memory: its global routing gets half the TopMetal1 tracks there, each
+ECO round gives nets routed round a memory a stronger driver, and the shift
+round puts delay cells beside memory input pins still short of hold. Its
+views keep release 2.0's abstract; its Liberty views differ in 1,382 arcs by
+more than 0.10 ns, and its latest `clk_core`, `scan_clk` and `adc_clk` tree
+paths are earlier, so a chip must time it and balance those clocks again
+(integration notes, Low-power variant rxfe4-lp).
 
 Release 2.0 adds to the first pass of `rxfe4`:
 
@@ -84,10 +81,20 @@ Still open:
 - Global routing over the rank memory gets every TopMetal1 track, although
   two wires need 3.28 um on a 2.28 um pitch; halving them there converged the
   route in 5 iterations instead of 18, but pushed the nets that cross the
-  memory round its ends, so the release flow does not use it.
+  memory round its ends, so the release 2.0 flow does not use it. `rxfe4-lp`
+  uses it, with stronger drivers for the nets that go round.
 - The fitted wire estimate reads long nets across dense areas up to 0.57 ns
   optimistic (1.86 ns on the attempts' register port path), which per-layer
   values cannot correct.
+- `rxfe4-lp`: its ECO rounds route every wire again, not only the touched
+  nets as the job asked (the release 1.1 method). The closing downsizing
+  stage, which saved 0.73 mW on release 2.0's database, routed only its nets
+  that way and left 830 violations, mostly Metal2 shorts against kept wiring,
+  so the variant's flow does not use it (run record rxfe4-lp route 1). A
+  clock gate for each FIFO word (about 1.1 mW more) is not in the change set,
+  because the testbench failed on the RTL as Yosys reads it. The stricter
+  antenna deck was not run on its GDS, and the two mutants that survive in
+  `rxfe4` survive in it too.
 - `rxfe`: the worst setup path is the release 1.1 patch's (+0.090 ns at
   sign-off), core insertion 2.579 ns in shift misses our aim of 2.5 ns, three
   wires of the kept nets reach their terminals on the splice's track, and one
@@ -155,32 +162,38 @@ commit's flow rebuilds byte for byte.
 | OCC: two full-width pulses per capture, none under 45% | pass | 754 captures at slow and at fast, narrowest phase 49.8% | met |
 | Power, workload activity, typical | none | 99.4 mW | |
 
-## rxfe4-lp targets, second pass of release 2.1
+## rxfe4-lp targets, release 2.1
 
 `rxfe4-lp` is `rxfe4` with its own change set (`rxfe4/rxfe4_lp.patch`: clock
 gates for the coefficients, the rank memory's read register, the FIFO offset
-and the register port's pulses) and its own clock trees (specification,
-Low-power variant rxfe4-lp). Its sign-off configuration holds `rxfe4`'s
-limits and its power goal. Figures from runs rxfe4-lp-route-1 (flow of commit
-10be487) and rxfe4-lp-route-2 (flow of commit 0722b36), neither signed off.
-The power breakdown before and after is in the run records rxfe4-lp
-breakdown, rxfe4-lp route 1 and rxfe4-lp route 2.
+and the register port's pulses), its own clock trees, and its own additions
+to the route and ECO rounds (specification, Low-power variant rxfe4-lp). Its
+sign-off configuration holds `rxfe4`'s limits and its power goal. Release
+figures from run rxfe4-lp-route-3 (flow of commit 17f2aac), whose final DEF
+(md5 035f24fd) the release commit's flow rebuilds byte for byte; the two
+earlier passes, rxfe4-lp-route-1 (flow of commit 10be487) and
+rxfe4-lp-route-2 (flow of commit 0722b36), were not signed off. The power
+breakdown before and after is in the run records rxfe4-lp breakdown and
+rxfe4-lp route 3.
 
-| Target | Limit | rxfe4 2.0 | rxfe4-lp-route-1 | rxfe4-lp-route-2 | |
-| --- | --- | --- | --- | --- | --- |
-| Power, workload activity, typical | <= 94.4 mW | 99.354 mW | 93.658 mW | 93.637 mW (-5.8%) | met |
-| of which clock network / sequential / combinational / macros | | 12.37 / 23.16 / 17.88 / 45.94 mW | 7.39 / 22.34 / 17.99 / 45.94 mW | 7.36 / 22.34 / 18.00 / 45.94 mW | |
-| Setup, func and capture, slow, 5% OCV | >= 0 (aim +0.129 ns) | +0.130 ns | +0.125 ns | +0.114 ns | met, aim missed |
-| Hold, every mode | >= 0 (aim +0.080 ns) | +0.080 ns | +0.068 ns (fast) | +0.088 ns (fast) | met |
-| Core clock insertion, every mode, slow | <= 2.7 ns (aim 2.6 ns) | 2.470 / 2.478 ns | 2.632 / 2.662 ns | 2.311 / 2.340 ns (func / shift) | met |
-| Core clock skew, SRAM clock pins included | <= 0.6 ns (aim 0.583, open aim 0.50) | 0.583 ns | 0.827 ns | 0.500 ns (slow), 0.210 ns (fast) | met |
-| Clock slew at register clock pins, typical | <= 150 ps | met | 304 ps on 73 of 4,466 pins | 134.9 ps | met |
-| Slew, capacitance, fanout | 0 misses | 0 | fanout 10 on one trunk buffer, slew 2.559 ns on three pins | slew 2.585 ns on four pins of one net across the rank memory (limit 2.507 ns) | missed |
-| ADC clock insertion and skew, slow (aim: no worse than 2.0) | 2.7 / 0.6 ns | 1.535 / 0.187 func, 2.267 / 0.187 shift | 1.456 / 0.129 func, 2.158 / 0.129 shift | 1.456 / 0.132 func, 2.161 / 0.132 shift | met |
-| Abstract equal to release 2.0's | no difference | | no difference | no difference | met |
-| Liberty arcs moved over 0.10 ns (printed, not a limit) | | | 1,398, at most 1.62 ns | 1,309, at most 1.26 ns | |
-| Global-route overflow, DRC | 0 | 0, 0 | 0, 0 | 0, 0 | met |
-| Routing shorts, LVS | 0, clean | 0, clean | 0, clean | one Metal5 short to VSS over the rank memory | missed |
+| Target | Limit | rxfe4 2.0 | rxfe4-lp-route-1 | rxfe4-lp-route-2 | rxfe4-lp-route-3 (2.1) | |
+| --- | --- | --- | --- | --- | --- | --- |
+| Power, workload activity, typical | <= 94.4 mW | 99.354 mW | 93.658 mW | 93.637 mW | 93.705 mW (-5.7%) | met |
+| of which clock network / sequential / combinational / macros | | 12.37 / 23.16 / 17.88 / 45.94 mW | 7.39 / 22.34 / 17.99 / 45.94 mW | 7.36 / 22.34 / 18.00 / 45.94 mW | 7.40 / 22.35 / 18.02 / 45.94 mW | |
+| Clusters 0 to 3 / hb_decim / cdc_fifo / rank engine | | 17.64, 16.12, 17.66, 15.88 / 10.43 / 3.55 / 0.89 mW | | 17.11, 15.32, 16.97, 15.43 / 9.65 / 2.89 / 0.19 mW | 17.12, 15.32, 16.98, 15.43 / 9.66 / 2.89 / 0.20 mW | |
+| Setup, func and capture, slow, 5% OCV | >= 0 (aim +0.129 ns) | +0.130 ns | +0.125 ns | +0.114 ns | +0.156 ns | met |
+| Setup, shift | >= 0 | +3.103 ns | +2.878 ns | +4.014 ns | +4.169 ns | met |
+| Hold, every mode | >= 0 (aim +0.080 ns) | +0.080 ns | +0.068 ns (fast) | +0.088 ns (fast) | +0.093 ns (fast) | met |
+| Core clock insertion, every mode, slow | <= 2.7 ns (aim 2.6 ns) | 2.470 / 2.478 ns | 2.632 / 2.662 ns | 2.311 / 2.340 ns | 2.294 / 2.328 ns (func / shift) | met |
+| Core clock skew, SRAM clock pins included | <= 0.6 ns (aim 0.583, open aim 0.50) | 0.583 ns | 0.827 ns | 0.500 ns | 0.479 ns (slow), 0.196 ns (fast) | met |
+| Clock slew at register clock pins, typical | <= 150 ps | met | 304 ps on 73 of 4,466 pins | 134.9 ps | 134.0 ps | met |
+| Slew, capacitance, fanout | 0 misses | 0 | fanout 10 on one trunk buffer, slew 2.559 ns on three pins | slew 2.585 ns on four pins of one net across the rank memory (limit 2.507 ns) | 0 | met |
+| ADC clock insertion and skew, slow (aim: no worse than 2.0) | 2.7 / 0.6 ns | 1.535 / 0.187 func, 2.267 / 0.187 shift | 1.456 / 0.129 func, 2.158 / 0.129 shift | 1.456 / 0.132 func, 2.161 / 0.132 shift | 1.457 / 0.131 func, 2.166 / 0.131 shift | met |
+| Static IR drop per rail | <= 3% | 0.09% | | 0.107% | 0.107% VDD, 0.078% VSS | met |
+| Abstract equal to release 2.0's | no difference | | no difference | no difference | no difference (six antenna notes) | met |
+| Liberty arcs moved over 0.10 ns (printed, not a limit) | | | 1,398, at most 1.62 ns | 1,309, at most 1.26 ns | 1,382, at most 1.149 ns | |
+| Global-route overflow, DRC | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
+| Routing shorts, LVS | 0, clean | 0, clean | 0, clean | one Metal5 short to VSS over the rank memory | 0, clean | met |
 
 ## Building
 
