@@ -39,7 +39,7 @@ trees below every tap and gate, with `sg13g2_buf_2` leaves sized again on
 the extracted wires in the func ECO round, and clock gates for registers that
 load rarely bring it to 93.705 mW at sign-off (clock network 7.40 mW against
 12.37 mW, registers 22.35 against 23.16 mW). It meets every locked limit and
-every aim of the job: setup +0.156 ns (aim +0.129), hold +0.093 ns (aim
+every aim of release 2.1: setup +0.156 ns (aim +0.129), hold +0.093 ns (aim
 +0.080), core skew 0.479 ns and insertion 2.294 / 2.328 ns (func / shift) at
 the slow corner, adc 1.457 / 0.131 ns, clock slew 134.0 ps (run record
 rxfe4-lp route 3). Three changes of its own closed the last faults over the
@@ -87,7 +87,7 @@ Still open:
   optimistic (1.86 ns on the attempts' register port path), which per-layer
   values cannot correct.
 - `rxfe4-lp`: its ECO rounds route every wire again, not only the touched
-  nets as the job asked (the release 1.1 method). The closing downsizing
+  nets as the release 1.1 method does. The closing downsizing
   stage, which saved 0.73 mW on release 2.0's database, routed only its nets
   that way and left 830 violations, mostly Metal2 shorts against kept wiring,
   so the variant's flow does not use it (run record rxfe4-lp route 1). A
