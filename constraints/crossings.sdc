@@ -46,7 +46,9 @@ if {$mode in {func capture}} {
 if {$mode eq "shift"} {
   # OCC SELECT
   # Each OCC's scan select leaves a flop on the functional clock and enters a latch that is open only while
-  # scan_clk is low, and the tester keeps scan_en stable for one scan_clk period before the first shift edge.
+  # scan_clk is low. The tester gives the first shift edge two scan_clk periods (80 ns) after scan_en rises.
+  # The OCC takes up to four functional periods (37.7 ns), the scan enable tree and insertion about 3 ns and
+  # this bound 9.4 ns more, about 50 ns in all, which one period (40 ns) would not cover.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {adc_clk clk_core}] -to [get_clocks scan_clk]
   set_false_path -hold -from [get_clocks {adc_clk clk_core}] -to [get_clocks scan_clk]
 }

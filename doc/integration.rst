@@ -425,8 +425,8 @@ chip's wire from the pin.
 Test
 ----
 
-The chip's tester drives ``test_mode``, ``scan_en``, ``scan_clk`` and the eight
-chains of each copy. The tester protocol (setup of ``test_mode`` before
+The chip's tester drives ``test_mode``, ``scan_en``, ``scan_clk``, ``clk_cfg``
+and the eight chains of each copy. The tester protocol (setup of ``test_mode`` before
 ``scan_en``, the 80 ns capture window and the first shift edge two ``scan_clk`` periods
 after ``scan_en`` rises) is in the specification. In func the chip ties
 ``test_mode`` and ``scan_en`` low.

@@ -176,17 +176,19 @@ four until ``cfg_ack`` rises. The block raises ``cfg_ack`` when the access has
 been made in the core, with ``cfg_rdata`` valid for a read. The host then lowers
 ``cfg_req``, and the block lowers ``cfg_ack``. The host must not raise
 ``cfg_req`` again before ``cfg_ack`` is low. ``cfg_rdata`` holds its value until
-the next read completes.
+the next read completes, and ``rst_cfg_n`` clears it to zero.
 
 A write to an unmapped address is ignored, and a read of one returns zero. Both
-are acknowledged. ``cfg_ack`` rises 4 ``clk_cfg`` cycles after ``cfg_req``, 4 or 5
-for a rank entry, 5 for the first access within three cycles of the end of
-``rst_cfg_n``, or later while ``rst_core_n`` is asserted.
+are acknowledged. ``cfg_ack`` rises at the fourth ``clk_cfg`` edge that samples
+``cfg_req`` high, at the fourth or fifth for a rank entry, at the fifth for the
+first access within three cycles of the end of ``rst_cfg_n``, or later while
+``rst_core_n`` is asserted.
 
 Registers
 ---------
 
-Word addresses. Unlisted bits read as zero and are ignored on write. RW fields
+Word addresses. Unlisted bits read as zero and are ignored on write. A write
+to an RO register is ignored and sets no flag. RW fields
 marked "pending" take effect at the next ``ref_sym``, and reads return the
 pending value.
 
@@ -237,9 +239,10 @@ pending value.
      - ``WIN_CFG``
      - RW, pending
      - 0
-     - bits 10:0 ``EXT_LEN`` (bit 0 ignored), bits 19:16 ``WIN_LOG2`` (0 off,
-       1 to 10). Refused if ``WIN_LOG2`` > 10 or 2^``WIN_LOG2`` > ``EXT_LEN``
-       with ``WIN_LOG2`` non-zero, or ``EXT_LEN`` > 1024
+     - bits 10:0 ``EXT_LEN`` (bit 0 ignored, reads as zero), bits 19:16
+       ``WIN_LOG2`` (0 off, 1 to 10). Refused if ``WIN_LOG2`` > 10 or
+       2^``WIN_LOG2`` > ``EXT_LEN`` with ``WIN_LOG2`` non-zero, or ``EXT_LEN``
+       > 1024 with bit 0 cleared
    * - 0x07
      - ``SEARCH_CFG``
      - RW
@@ -253,7 +256,8 @@ pending value.
      -
      - bit 0 ``START`` arms a sweep for the next ``ref_sym`` (a sweep in
        progress ends without done), bit 1 ``STOP`` ends an armed or running
-       sweep without done. ``STOP`` wins when both are written
+       sweep without done. ``STOP`` wins when both are written. Reads as
+       zero
    * - 0x09
      - ``RANK_COUNT``
      - RO
@@ -341,9 +345,12 @@ same edge shows in the next read.
        keeps its entries until the new sweep starts
    * - ``SEARCH_CMD.START`` at the same edge as a ``ref_sym``
      - the sweep starts at the following ``ref_sym``
+   * - ``SEARCH_CMD.STOP`` at the same edge as the ``ref_sym`` that would start
+       an armed sweep
+     - the sweep does not start, and the list keeps its entries
    * - ``SEARCH_CMD.STOP`` during an insertion
-     - the insertion under way is completed, and the window's other candidates
-       are dropped
+     - ``SWEEP_BUSY`` falls at the ``STOP``. The insertion under way is
+       completed, and the window's other candidates are dropped
    * - rank read during an insertion
      - the read waits at most one cycle and delays the insertion by one cycle.
        It returns the entry as stored then. While entries are being moved down,

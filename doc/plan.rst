@@ -107,8 +107,8 @@ centre are non-zero. Coefficients are integers on a scale of 2^16.
 
 The side coefficients sum to 16384, so the DC gain is exactly 1. The set is a
 least-squares fit of a flat passband from 0 to 0.2 fs (0 to 84.8 MHz at
-fs = 423.936 MHz). Passband ripple is 0.047 dB and the stopband from 0.3 fs
-(127.2 MHz) is below -48.8 dB, by the half-band symmetry.
+fs = 423.936 MHz). Passband ripple is 0.047 dB. The stopband from 0.3 fs
+(127.2 MHz) is at most -48.69 dB, at 0.3 fs, by the half-band symmetry.
 
 With x[i] the AFE samples in arrival order, decimated sample m is::
 
@@ -154,7 +154,8 @@ pointer meets the synchronizer's sampling edge, so the FIFO is elastic instead:
 
 Once started, a word reaches the subtractor a fixed number of cycles after it
 was written. Let C be the core cycle count (core cycle 0 is the first
-``clk_core`` cycle after the core reset synchronizer releases). The read side
+``clk_core`` cycle after the core reset synchronizer releases, and the second
+rising edge of ``clk_core`` after ``rst_core_n`` rises starts it). The read side
 reports ``FIFO_OFFSET`` = (C - j) mod 2^16, where C is the cycle at whose end
 word j is captured in the error register. The offset is constant after a start
 and changes only at a new start. The word passes a read register in ``clk_core`` before the subtractor,
@@ -259,6 +260,9 @@ cluster, and the error captured at the end of cycle C:
   enable changed, and make no LMS update of its coefficients,
 * C >= A + 11 uses the new settings.
 
+Where two copies within two cycles change a cluster, the errors that either
+copy blanks take no contribution from it and make no LMS update of it.
+
 A disabled cluster contributes zero and its coefficients are not updated. Its
 coefficients keep their values and stay writable from the register port.
 
@@ -301,7 +305,8 @@ At the end of each window all four accumulators are candidates, offered to the
 rank engine in the order j = 0, 1, 2, 3. ``LEN_LOG2`` is 10 to 15, because
 the shortest window must cover four insertions. An insertion at the head of a
 full list takes 192 cycles (63 entries moved in three cycles each, plus
-three), so four take 768 cycles, and a window of 1,024 pairs leaves 256 cycles
+three). Every other insertion takes less, and its exact length is free. Four
+head insertions take 768 cycles, and a window of 1,024 pairs leaves 256 cycles
 for register reads, which delay an insertion by one cycle each. A write of 1 to
 ``SEARCH_CMD.STOP`` ends a sweep without the done flag.
 
@@ -448,6 +453,10 @@ Tester protocol:
   needs up to four functional periods to open the scan path, and at the slow
   corner the scan enable tree and the clock insertion add about 3 ns to that,
   so one period of ``scan_clk`` is not enough.
+* ``clk_cfg`` is low while ``scan_en`` changes and is pulsed only by the tester
+  in capture. ``clk_test_mux`` is a plain multiplexer on ``test_mode`` and
+  ``scan_en``, so a high ``clk_cfg`` at a change of ``scan_en`` would give every
+  cfg-domain flip-flop an edge that races its scan enable.
 * Resets are held high in both test modes. In test mode the reset
   synchronizers pass the reset pins straight through.
 
@@ -850,6 +859,9 @@ For a cluster and the error captured at the end of cycle C:
 * C = A + 10 and C = A + 11 take no contribution from a cluster whose delay or
   enable changed, and make no LMS update of its coefficients,
 * C >= A + 12 uses the new settings.
+
+Where two copies within two cycles change a cluster, the errors that either
+copy blanks take no contribution from it and make no LMS update of it.
 
 Latency
 ~~~~~~~
