@@ -156,18 +156,25 @@ include mk/rxfe4_views.mk
 include mk/rxfe4_lp.mk
 include mk/rxfe4_compare.mk
 include mk/power.mk
+include mk/eco2.mk
 
 # The whole sign-off from a clean checkout: every level from synthesis to GDS (release 1.0, the ECO of release 1.1
-# on its database, rxfe4 and its low-power variant rxfe4-lp), the signoff command on each, the project's own checks
-# on the ECO, rxfe4 and rxfe4-lp databases, the hand-off views, the variant's views against release 2.0's, and the
-# final DEFs of the releases against their signed-off checksums.
+# on its database, rxfe4 and its low-power variant rxfe4-lp, and ECO 2 on the last three), the signoff command on
+# each, the project's own checks on every ECO, rxfe4 and rxfe4-lp database, the hand-off views, the variant's views
+# against rxfe4's and each ECO 2 level's against its own, and the final DEFs of the releases against their
+# signed-off checksums.
 .PHONY: signoff own-checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
-# Three lanes share the 15 cores. The release lane builds release 1.0 and the ECO on the 8 threads of their flow and
-# then runs their two sign-offs side by side, four jobs each. The rxfe4 and rxfe4-lp lanes each start their flow at
-# once on the threads that it is set to and run their sign-off on five jobs, beside their views and their checks.
-# Each lane's own checks follow its sign-off. The variant's views are compared with rxfe4's once all lanes have
+# Three lanes share the 15 cores. Each lane builds its level, then its ECO 2 beside the level's sign-off, then the
+# ECO's sign-off, each on three or four jobs. The release lane builds release 1.0 and the ECO 1 on the 8 threads of
+# their flow, the rxfe4 and rxfe4-lp lanes start their flows at once on the threads that they are set to. A lane's
+# own checks and views follow its sign-offs, one make at a time. The comparisons of views run once all lanes have
 # ended. Every part writes its log to build/signoff, and the logs are printed in order at the end.
+SIGNOFF_PARTS := release-flow rxfe-eco2-flow rxfe rxfe-eco1 rxfe-eco2 eco-own-checks rxfe-eco2-own-checks views \
+  rxfe-eco2-views rxfe4-flow rxfe4-eco2-flow rxfe4 rxfe4-eco2 rxfe4-views rxfe4-own-checks rxfe4-eco2-own-checks \
+  rxfe4-eco2-views rxfe4-lp-flow rxfe4-lp-eco2-flow rxfe4-lp rxfe4-lp-eco2 rxfe4-lp-views rxfe4-lp-own-checks \
+  rxfe4-lp-eco2-own-checks rxfe4-lp-eco2-views rxfe4-lp-compare eco2-compare
+
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/parts.txt; \
 	part() { \
@@ -178,32 +185,50 @@ signoff:
 	  [ $$result = passed ]; \
 	}; \
 	( part release-flow $(SUB_MAKE) final eco-final; \
-	  part rxfe signoff run signoff/rxfe.toml -j 4 --out build/signoff/rxfe & release=$$!; \
-	  part rxfe-eco1 signoff run signoff/rxfe_eco1.toml -j 4 --out build/signoff/rxfe-eco1 & eco=$$!; \
+	  part rxfe-eco2-flow $(SUB_MAKE) rxfe-eco2-final & eco2_flow=$$!; \
+	  part rxfe signoff run signoff/rxfe.toml -j 3 --out build/signoff/rxfe & release=$$!; \
+	  part rxfe-eco1 signoff run signoff/rxfe_eco1.toml -j 3 --out build/signoff/rxfe-eco1 & eco=$$!; \
+	  wait $$eco2_flow; \
+	  part rxfe-eco2 signoff run signoff/rxfe_eco2.toml -j 3 --out build/signoff/rxfe-eco2 & eco2=$$!; \
 	  wait $$release; wait $$eco; \
 	  part eco-own-checks $(SUB_MAKE) -k eco-own-checks check-eco-patch check-eco-frozen-list; \
-	  part views $(SUB_MAKE) views ) & release_lane=$$!; \
+	  part views $(SUB_MAKE) views; \
+	  wait $$eco2; \
+	  part rxfe-eco2-own-checks $(SUB_MAKE) -k rxfe-eco2-own-checks eco2-checks-bad; \
+	  part rxfe-eco2-views $(SUB_MAKE) rxfe-eco2-views ) & release_lane=$$!; \
 	( part rxfe4-flow $(SUB_MAKE) rxfe4-final; \
-	  part rxfe4 signoff run signoff/rxfe4.toml -j 5 --out build/signoff/rxfe4 & rxfe4_signoff=$$!; \
+	  part rxfe4-eco2-flow $(SUB_MAKE) rxfe4-eco2-final & eco2_flow=$$!; \
+	  part rxfe4 signoff run signoff/rxfe4.toml -j 4 --out build/signoff/rxfe4 & rxfe4_signoff=$$!; \
+	  wait $$eco2_flow; \
+	  part rxfe4-eco2 signoff run signoff/rxfe4_eco2.toml -j 4 --out build/signoff/rxfe4-eco2 & eco2_signoff=$$!; \
 	  part rxfe4-views $(SUB_MAKE) rxfe4-views rxfe4-check-views-bad; \
 	  wait $$rxfe4_signoff; \
-	  part rxfe4-own-checks $(SUB_MAKE) rxfe4-own-checks ) & rxfe4_lane=$$!; \
+	  part rxfe4-own-checks $(SUB_MAKE) rxfe4-own-checks; \
+	  wait $$eco2_signoff; \
+	  part rxfe4-eco2-own-checks $(SUB_MAKE) rxfe4-eco2-own-checks; \
+	  part rxfe4-eco2-views $(SUB_MAKE) rxfe4-eco2-views ) & rxfe4_lane=$$!; \
 	( part rxfe4-lp-flow $(SUB_MAKE) rxfe4-lp-final; \
-	  part rxfe4-lp signoff run signoff/rxfe4_lp.toml -j 5 --out build/signoff/rxfe4-lp & lp_signoff=$$!; \
+	  part rxfe4-lp-eco2-flow $(SUB_MAKE) rxfe4-lp-eco2-final & eco2_flow=$$!; \
+	  part rxfe4-lp signoff run signoff/rxfe4_lp.toml -j 4 --out build/signoff/rxfe4-lp & lp_signoff=$$!; \
+	  wait $$eco2_flow; \
+	  part rxfe4-lp-eco2 signoff run signoff/rxfe4_lp_eco2.toml -j 4 --out build/signoff/rxfe4-lp-eco2 & eco2_signoff=$$!; \
 	  part rxfe4-lp-views $(SUB_MAKE) rxfe4-lp-views rxfe4-lp-check-views-bad; \
 	  wait $$lp_signoff; \
-	  part rxfe4-lp-own-checks $(SUB_MAKE) rxfe4-lp-own-checks ) & lp_lane=$$!; \
+	  part rxfe4-lp-own-checks $(SUB_MAKE) rxfe4-lp-own-checks; \
+	  wait $$eco2_signoff; \
+	  part rxfe4-lp-eco2-own-checks $(SUB_MAKE) rxfe4-lp-eco2-own-checks; \
+	  part rxfe4-lp-eco2-views $(SUB_MAKE) rxfe4-lp-eco2-views ) & lp_lane=$$!; \
 	wait $$release_lane; wait $$rxfe4_lane; wait $$lp_lane; \
 	part rxfe4-lp-compare $(SUB_MAKE) -k rxfe4-lp-compare-abstract rxfe4-lp-compare-liberty \
 	  rxfe4-lp-compare-abstract-bad rxfe4-lp-compare-liberty-bad; \
-	for name in release-flow rxfe rxfe-eco1 eco-own-checks views rxfe4-flow rxfe4 rxfe4-views rxfe4-own-checks \
-	  rxfe4-lp-flow rxfe4-lp rxfe4-lp-views rxfe4-lp-own-checks rxfe4-lp-compare; do \
+	part eco2-compare $(SUB_MAKE) -k rxfe-eco2-compare rxfe4-eco2-compare rxfe4-lp-eco2-compare; \
+	for name in $(SIGNOFF_PARTS); do \
 	  echo "==== $$name"; cat build/signoff/$$name.log; \
 	done; \
 	echo "==== release DEFs"; \
 	part release-defs $(SUB_MAKE) check-release-defs; cat build/signoff/release-defs.log; \
 	echo "==== parts"; cat build/signoff/parts.txt; \
-	test "$$(grep -c ': passed in ' build/signoff/parts.txt)" -eq 15
+	test "$$(grep -c ': passed in ' build/signoff/parts.txt)" -eq $$(( $(words $(SIGNOFF_PARTS)) + 1 ))
 
 own-checks: final
 	$(MAKE) -k check-scan check-occ check-xprop check-tm2 check-clock-tree check-floorplan \

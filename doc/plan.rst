@@ -322,7 +322,8 @@ entry first. An entry holds the delay (11 bits), the sign of acc and the
 magnitude (26 bits).
 
 When the last window's candidates are all inserted, ``SWEEP_DONE`` is set and
-the busy flag clears. The list is complete then. The entry count restarts at
+the busy flag clears, both at one edge as a register read sees them. The list
+is complete then. The entry count restarts at
 zero when a sweep starts, and entries at or beyond the count read as zero, so
 no entry of an earlier sweep is ever returned.
 
@@ -1192,3 +1193,49 @@ its own, each switched on in ``flow/rxfe4_lp/settings.tcl`` or
   (``eco_shift_sram_hold``), as the func round does under 0.1 ns.
 
 Run record rxfe4-lp route 3 gives what each of these did.
+
+Release 2.2
+-----------
+
+Release 2.2 mends one fault of every shipped level. The search lowered its
+busy level at the edge that leaves ``DRAIN`` and registered the done pulse at
+that edge, and the register file set the sticky ``SWEEP_DONE`` from the pulse
+one edge later. A ``STATUS`` read carried out at that later edge returned
+``SWEEP_BUSY`` and ``SWEEP_DONE`` both low, which is what a stopped sweep shows.
+``SWEEP_BUSY`` now reads the busy level or the done pulse, so busy stays set
+until the edge that sets ``SWEEP_DONE`` (Rank list). The search's clock gate
+and its history memory read enable still follow the busy level alone. No other
+read-only level of the register file is ended by a sticky flag.
+
+The mend is ECO 2, made on the signed-off final database of each level:
+``rxfe`` at release 1.1, ``rxfe4`` at release 2.0 and ``rxfe4-lp`` at release
+2.1. It follows the release 1.1 method, with one step of its own.
+
+* Each level's RTL, bench, model and flow scripts are unchanged, and ``make``
+  still rebuilds each level's database. The RTL and bench change is one patch
+  per level (``eco/rxfe_eco2.patch``, ``eco/rxfe4_eco2.patch``,
+  ``eco/rxfe4_lp_eco2.patch``), applied after the level's own patches to a copy
+  in ``build/eco2/LEVEL/src``, and the copy is synthesized with the level's
+  settings.
+* Synthesis of the copy maps the read multiplexer of bit 9 afresh, and its cone
+  holds about 100 cells. Patching that cone would copy a dozen gates and sweep
+  as many release gates, some of whose nets run on Metal5. The gate-level
+  change is instead written into the level's own synthesized netlist
+  (``scripts/eco2_netlist.py``): the D input of read data bit 9 takes one more
+  term, a request served to ``STATUS`` (address 0x02) while the done pulse is
+  high and no rank entry is loaded, six gates in all. That netlist is proved
+  equal to the new synthesis at every register pin before it is used.
+* The release 1.1 scripts then find the changed cone by proof, reuse every
+  cone net that the level's database carries with the same function (11 on
+  each level), copy the rest, place the new cells in fillers clear of other
+  wiring with every old cell locked, repair with new buffers and delay cells
+  only, and route the touched nets alone on Metal2 to Metal4. A touched net
+  with wiring on Metal5 or above keeps it, and its new pin is joined to the
+  kept wiring on Metal2 or Metal3, since the global router gives a terminal on
+  Metal4 a guide on Metal5, which the detailed router refuses.
+* Each level has its own sign-off configuration with the level's limits and
+  a frozen table against the level's final database (``rxfe-eco2``,
+  ``rxfe4-eco2``, ``rxfe4-lp-eco2``): ports, pins, pin order, outline,
+  placement and clock tree kept, Metal5, TopVia1, TopMetal1 and TopMetal2
+  unchanged, no cell moved, and at most as many nets rerouted as the patch
+  touches.

@@ -46,7 +46,7 @@ Testbench runs
    * - ``search``
      - lowest and highest windows, reads during insertions checked for torn
        entries, a second sweep with no stale entry, the list complete at
-       ``SWEEP_DONE``
+       ``SWEEP_DONE``. In release 2.2 also the sweep end cases below
    * - ``regs``
      - reset values, refusals, W1C, interrupt masks, unmapped addresses from
        0x0B (release 1.1, where 0x0A is ``FIFO_CMD``), ``FIFO_CMD`` reading
@@ -164,6 +164,46 @@ commit 614fe38:
    * - ``shortest_echo_samples``
      - at most 24
      - 22
+
+STATUS at the end of a sweep (release 2.2)
+------------------------------------------
+
+The sweep end cases join ``search``, which keeps the bench at twelve runs. They
+can also run alone as ``+test=sweep_end``. Every ``STATUS`` read around the end
+of a sweep that is not stopped must show ``SWEEP_BUSY`` or ``SWEEP_DONE``, never
+both and never ``SWEEP_ARMED``.
+
+* A read is carried out at the third ``clk_core`` edge after the ``clk_cfg``
+  edge that launches it. ``clk_cfg`` is asynchronous, so to read at a chosen
+  core edge the bench delays one ``clk_cfg`` rise and puts the launch in the
+  middle of a core cycle, and it fails if the read lands elsewhere.
+* One window w = 40 with reflections at delays 4w to 4w + 3 of falling
+  strength, so that every candidate is appended and each sweep ends at the
+  same edge after its last error. Pass after pass, the first read after the
+  window moves one edge later, from the edge after the last error to two
+  passes beyond the first read that finds ``SWEEP_DONE``. The first reads must
+  change from busy to done exactly once.
+* A 17-window sweep of noise fills the list, and the last window's candidates
+  go into the middle of the full list or are dropped. The bench reads
+  back to back through the insertions, with one read placed at the edge that
+  sets ``SWEEP_DONE``.
+
+``make LEVEL-bench-unmended`` (part of each ECO's own checks) puts the read of
+``SWEEP_BUSY`` back as it was in the level's patched copy and runs
+``signoff run --only bench`` on it, which must fail ``search`` at the sweep
+end. On release 1.1's RTL with the bench change it failed with two errors,
+both reads at the edge that sets ``SWEEP_DONE``:
+
+.. code-block:: text
+
+   ERROR 920291087 ns: sweep end, first read 21 edges after the last error: STATUS 00000110, SWEEP_BUSY and SWEEP_DONE both low for a sweep that was not stopped
+   ERROR 1132871072 ns: full list, read at the edge that sets SWEEP_DONE: STATUS 00000110, SWEEP_BUSY and SWEEP_DONE both low for a sweep that was not stopped
+
+With the mend those reads return 0x310 (busy), and all twelve runs pass on the
+three levels, in 9 to 11 s together under a loaded machine. The bench model
+now starts an armed sweep at any ``ref_sym``, as the RTL and the interface
+document have it; before, it started one only at a ``ref_sym`` that the window
+accepted, which no earlier case had exercised.
 
 Coverage and mutants
 --------------------

@@ -644,6 +644,18 @@ foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
 # The new fillers must cover exactly the swept cells and what the new cells left of the removed fillers,
 # or they went elsewhere.
 filler_placement -prefix ${prefix}_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# SUPPLY PINS
+# A database read back from DEF, as an earlier ECO's is, has lost the grid's connection rules, so the new
+# cells would be left off the rails. They are set again as the grid stage sets them.
+if {![llength [$block getGlobalConnects]]} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  puts "supply connection rules set again"
+}
 global_connect
 check_placement -verbose
 set freed [tcl::mathop::+ 0 {*}[lmap entry [concat $removed_fillers $swept] { lindex $entry 2 }]]

@@ -225,14 +225,16 @@ close $file
 
 # KEPT NETS BACK AS THEY WERE
 # The terminals, the kept wiring and the detached pins are of this session only; the routed DEF must have
-# the pins and connections of the patched DEF, and the splice puts the kept wiring back.
-foreach join $joins {
-  odb::dbBTerm_destroy [lindex $join 0]
-  odb::dbNet_destroy [lindex $join 1]
-}
+# the pins and connections of the patched DEF, and the splice puts the kept wiring back. The pins go back
+# before the temporary ports are destroyed: a pin connected to a net whose port was destroyed in the same
+# session stopped OpenROAD with ORD-2008.
 foreach entry $detached {
   lassign $entry iterm net
   $iterm connect $net
+}
+foreach join $joins {
+  odb::dbBTerm_destroy [lindex $join 0]
+  odb::dbNet_destroy [lindex $join 1]
 }
 
 # CHECKS

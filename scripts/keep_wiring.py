@@ -44,7 +44,7 @@ def centre(box):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def keep(source, target, statements, pins, technology, widths, held):
+def keep(source, target, statements, pins, technology, widths, held, terminal_layers=ROUTE_LAYERS):
     wiring = Wiring(statements, technology)
     live = set(wiring.nodes())
     on_pin = {i for i in live if wiring.on_pin(i, pins)}
@@ -99,7 +99,7 @@ def keep(source, target, statements, pins, technology, widths, held):
     best = None
     for i in candidates:
         for layer, box in wiring.pieces[i]:
-            if layer not in ROUTE_LAYERS:
+            if layer not in terminal_layers:
                 continue
             # Only the ends of a wire are sure to be on the tracks.
             for x, y in ((box[0], box[1]), (box[2], box[3])):
@@ -107,7 +107,7 @@ def keep(source, target, statements, pins, technology, widths, held):
                 if best is None or cost < best[0]:
                     best = (cost, layer, int(x), int(y))
     if best is None:
-        raise CheckError(f"{target}: no kept Metal2 to Metal4 shape to join the new pins to")
+        raise CheckError(f"{target}: no kept {'/'.join(terminal_layers)} shape to join the new pins to")
     _, layer, x, y = best
     half = widths[layer] // 2
     result["terminal"] = (layer, (x - half, y - half, x + half, y + half))
@@ -123,6 +123,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with layers and vias")
     parser.add_argument("--keep", required=True, help="nets to keep, each with the net that takes it over if renamed")
     parser.add_argument("--held", default=",".join(HELD_LAYERS))
+    # The global router gives a terminal on the top routing layer a guide one layer up, which the detailed
+    # router refuses where that layer is held, so a level whose kept wiring comes down on Metal4 joins lower.
+    parser.add_argument("--terminal-layers", default=",".join(ROUTE_LAYERS))
     parser.add_argument("--def", dest="output", required=True, help="patched DEF with the kept wiring")
     parser.add_argument("--report", required=True, help="pins, reached pins and terminals of the kept nets")
     args = parser.parse_args()
@@ -162,7 +165,8 @@ def main():
                 raise CheckError(f"{target}: not in {args.odb}")
             pins = pin_boxes(net)
             _, statements = entry_statements(release[slice(*release_nets[source])])
-            result = keep(source, target, statements, pins, technology, widths, held)
+            result = keep(source, target, statements, pins, technology, widths, held,
+                          args.terminal_layers.split(","))
             result["pins"] = pins
             problems = [problem for problem in check_tree(target, Wiring(result["statements"], technology),
                                                           {owner: pins[owner] for owner in result["reached"]},
