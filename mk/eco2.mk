@@ -301,9 +301,9 @@ $(foreach level,$(ECO2_LEVELS),$(eval $(call eco2_level,$(level))))
 .PHONY: eco2-checks-bad
 eco2-checks-bad: $(RXFE_ECO2_BUILD)/equal.json $(RXFE_ECO2_BUILD)/keep.txt
 	@mkdir -p $(RXFE_ECO2_BUILD)/bad
-	sed 's/^  sg13g2_and3_1 eco2_status_serve (/  sg13g2_or3_1 eco2_status_serve (/' $(RXFE_ECO2_BUILD)/eco_netlist.v \
+	sed 's/^  sg13g2_and3_1 status_serve (/  sg13g2_or3_1 status_serve (/' $(RXFE_ECO2_BUILD)/eco_netlist.v \
 	  > $(RXFE_ECO2_BUILD)/bad/eco_netlist.v
-	test "$$(grep -c '^  sg13g2_or3_1 eco2_status_serve (' $(RXFE_ECO2_BUILD)/bad/eco_netlist.v)" = 1
+	test "$$(grep -c '^  sg13g2_or3_1 status_serve (' $(RXFE_ECO2_BUILD)/bad/eco_netlist.v)" = 1
 	! $(PYTHON) scripts/eco_cones.py --equal --old $(RXFE_ECO2_BUILD)/1_synth.v --new $(RXFE_ECO2_BUILD)/bad/eco_netlist.v \
 	  --liberty $(SLOW_LIB_FILES) --json $(RXFE_ECO2_BUILD)/bad/equal.json --report $(RXFE_ECO2_BUILD)/bad/equal.txt \
 	  > $(RXFE_ECO2_BUILD)/bad/equal.log 2>&1
