@@ -289,7 +289,7 @@ $$($(1)_NAME)-compare:
 	$$(PYTHON) scripts/compare_abstract.py $$($(1)_RELEASE_VIEWS)/$$($(1)_TOP).lef $$($(1)_BUILD)/views/$$($(1)_TOP).lef \
 	  > $$($(1)_BUILD)/compare/abstract.txt || { cat $$($(1)_BUILD)/compare/abstract.txt; exit 1; }
 	@cat $$($(1)_BUILD)/compare/abstract.txt
-	$$(PYTHON) scripts/compare_liberty.py $$($(1)_RELEASE_VIEWS) $$($(1)_BUILD)/views \
+	$$(PYTHON) scripts/compare_liberty.py $$($(1)_RELEASE_VIEWS) $$($(1)_BUILD)/views --design $$($(1)_TOP) \
 	  --output $$($(1)_BUILD)/compare/liberty.txt
 endef
 
