@@ -32,12 +32,40 @@ database (ECO run record in ``runs/``), and for the chip it changes only this:
 The figures in the sections below are from route-4 (release 1.0) where they
 concern the release cells, the grid or the clock tree, which the ECO keeps.
 
+Release 2.2
+-----------
+
+Release 2.2 mends the read of ``SWEEP_BUSY`` at the end of a sweep
+(specification, Release 2.2) on every shipped block, as ECO 2 on the block's
+signed-off database (ECO 2 run record in ``runs/``): ``rxfe-eco2`` on release
+1.1, ``rxfe4-eco2`` on ``rxfe4`` and ``rxfe4-lp-eco2`` on ``rxfe4-lp``. For
+the chip it changes only this:
+
+* Ports, pin shapes, pin order, outline, placement of every cell, the clock
+  tree and every shape on Metal5, TopVia1, TopMetal1 and TopMetal2 are those
+  of the block's release, as the frozen check of each ECO configuration
+  shows. The chip grid, the placements and the supply connection need no
+  change.
+* 18 to 20 nets inside each block are new or routed again on Metal2 to
+  Metal4, beside the register file. The views are rebuilt from the ECO
+  databases (``make LEVEL-eco2-views``), so the chip takes the new netlist,
+  SPEF, Liberty and GDS of each block. Each block's abstract is its release's
+  without a difference. No Liberty view differs in structure, and no arc
+  moved by more than 0.10 ns: the largest moves are 0.048 ns on ``rxfe``
+  (``cfg_wdata[2]`` against ``clk_cfg``), 0.050 ns on ``rxfe4``
+  (``cfg_wdata[20]``) and 0.042 ns on ``rxfe4-lp`` (``cfg_rdata[23]``), all at
+  the slow corner, and the clock tree paths move by 4 ps at most (``make
+  LEVEL-eco2-compare``, run in the clean checkout of the release commit).
+* Firmware that polls ``SWEEP_BUSY`` no longer sees a completing sweep as
+  stopped. A read at the end of a sweep returns either busy or done.
+
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of release 1.1 into ``build/views/``
-from the ECO database ``build/eco1/final.odb`` and checks them.
-``make hand-off-views`` writes them from any finished run: ``FLOW_BUILD``
+``make rxfe-eco2-views`` writes the hand-off views of release 2.2 into
+``build/eco2/rxfe/views/`` from the ECO 2 database and checks them, and
+``make views`` writes those of release 1.1 into ``build/views/`` from
+``build/eco1/final.odb``. ``make hand-off-views`` writes them from any finished run: ``FLOW_BUILD``
 names the run's folder and ``VIEWS_DIR`` the output, as in
 ``make hand-off-views FLOW_BUILD=$PWD/build/flow VIEWS_DIR=build/views-1.0``
 for release 1.0.

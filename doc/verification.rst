@@ -205,6 +205,12 @@ now starts an armed sweep at any ``ref_sym``, as the RTL and the interface
 document have it; before, it started one only at a ``ref_sym`` that the window
 accepted, which no earlier case had exercised.
 
+In the sign-off runs of the ECO 2 designs (run record ECO 2) coverage is
+99.11% of lines and 98.42% of branches on ``rxfe-eco2``, 99.11% and 97.8% on
+``rxfe4-eco2``, and 99.12% and 97.8% on ``rxfe4-lp-eco2``. The mutant score
+is 96.67% on each (95% of the control mutants), and the search run passes at
+gate level on each ECO netlist.
+
 Coverage and mutants
 --------------------
 

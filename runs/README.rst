@@ -273,3 +273,47 @@ corner. A dash means the stage was not reached.
      - 91,188 (rxfe4-lp, synthesis, buffers counted)
      - 781,582 (rxfe4-lp)
      - `rxfe4-lp route 3 <rxfe4_lp_route_3.rst>`_
+   * - rxfe-eco2 (release 2.2)
+     - f1d24bd
+     - ECO to GDS on release 1.1, SIGNOFF PASS in the development checkout (30 passed)
+     - +0.090
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 78,258 (synthesis, buffers counted)
+     - 670,357
+     - `ECO 2 <eco2.rst>`_
+   * - rxfe4-eco2 (release 2.2)
+     - f1d24bd
+     - ECO to GDS on rxfe4, SIGNOFF PASS in the development checkout (30 passed)
+     - +0.130
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 91,240 (synthesis, buffers counted)
+     - 794,918
+     - `ECO 2 <eco2.rst>`_
+   * - rxfe4-lp-eco2 (release 2.2)
+     - f1d24bd
+     - ECO to GDS on rxfe4-lp, SIGNOFF PASS in the development checkout (30 passed)
+     - +0.152
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 91,834 (synthesis, buffers counted)
+     - 781,693
+     - `ECO 2 <eco2.rst>`_
+   * - release-2.2
+     - f1d24bd (clean checkout, make signoff cut short by memory, ECO 2 sign-offs finished there)
+     - GDS of every level, final DEFs of releases 1.0 to 2.2 as signed off, SIGNOFF PASS for rxfe-eco2, rxfe4-eco2 and rxfe4-lp-eco2
+     - +0.090 / +0.130 / +0.152
+     - 0
+     - +0.077 / +0.080 / +0.093
+     - 0
+     - 0
+     - 78,258 / 91,240 / 91,834 (synthesis, buffers counted)
+     - 670,357 / 794,918 / 781,693
+     - `ECO 2 <eco2.rst>`_

@@ -156,7 +156,7 @@ On the final extracted database, slow corner unless named (clock figures from
      - 0
      - +3.103 ns
      - +4.014 ns
-     - +4.169 ns
+     - +2.848 ns
    * - Hold, fast corner, every mode
      - +0.080 ns
      - +0.080 ns
@@ -202,6 +202,12 @@ On the final extracted database, slow corner unless named (clock figures from
      - 99.354 mW
      - 93.637 mW
      - 93.705 mW
+
+The shift setup figure of this run was first written here as +4.169 ns, which
+is not sign-off's worst shift path. ``signoff run signoff/rxfe4_lp.toml --only
+slack`` on the same database (final DEF 035f24fd), run while ECO 2 was made,
+reads +2.848 ns in shift at the slow corner, from ``rst_adc_n`` to an adc
+register, and +0.156 ns in func.
 
 Sign-off of the final database (``signoff run signoff/rxfe4_lp.toml -j 6
 --record``, 39 minutes on six jobs):

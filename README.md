@@ -19,17 +19,42 @@ memories of clusters 0 and 1 and of the search along the north edge, of
 clusters 2 and 3 and the extension head along the south edge, the rank memory
 in the band.*
 
-**Status: release 2.1, signed off.** One `make signoff` from a clean
-checkout of commit 876159d (98 minutes on 15 cores) rebuilt all
-four configurations and gave SIGNOFF PASS for `rxfe` (30 passed),
-`rxfe-eco1` (31 passed), `rxfe4` (30 passed) and `rxfe4-lp`
-(30 passed). The project's own checks on the ECO, `rxfe4` and
-`rxfe4-lp` databases, the views of every block with their checks and bad
-inputs, the comparison of `rxfe4-lp`'s abstract and Liberty views with
-release 2.0's, and the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 against
-their checksums (1d34be9f, 519f9694, f5c92a18, 035f24fd) all passed. Nothing
-is pending. The commits after it change documents only. Release 2.0 was
-signed off the same way at commit 1910f77.
+**Status: release 2.2, signed off.** The release commit is f1d24bd. One
+`make signoff` from a clean checkout of it rebuilt all seven configurations
+to GDS, and every final DEF matched its checksum: releases 1.0 (1d34be9f),
+1.1 (519f9694), 2.0 (f5c92a18) and 2.1 (035f24fd) unchanged, and the three
+ECO 2 levels (f83a65c7, e9f019ca, 37a5a5c7) as in the development checkout.
+That run started up to seven sign-offs at once, and the machine's
+out-of-memory killer stopped three of them, so the run was cut short. In the
+same clean checkout the ECO 2 sign-offs were then finished one per level:
+SIGNOFF PASS for `rxfe-eco2` (31 passed), `rxfe4-eco2` (31) and
+`rxfe4-lp-eco2` (31), and the own checks of the three ECO 2 databases,
+the views with their checks and the comparison of each ECO 2 level's views
+with its level's passed (no abstract difference, no Liberty arc moved by more
+than 0.050 ns). The four earlier levels were not signed off again in this run. Their
+final DEFs are byte for byte those that release 2.1's clean run signed off at
+commit 876159d (SIGNOFF PASS for `rxfe`, `rxfe-eco1`, `rxfe4` and
+`rxfe4-lp`), and the only change to their inputs since is a comment in the
+shift constraints. `make signoff` now runs at most four sign-offs at once
+(commit 6db2f1a) and names each level's top in the ECO 2 view comparison
+(6233292); that version has not been run end to end. Nothing is pending.
+
+**Release 2.2: ECO 2 on every shipped level.** A `STATUS` read at the edge
+after a completing sweep returned `SWEEP_BUSY` and `SWEEP_DONE` both low, as
+for a stopped sweep, because the busy level fell one edge before the sticky
+done flag was set. `SWEEP_BUSY` now reads the busy level or the done pulse
+(specification, Rank list and Release 2.2). The mend is an ECO on the
+signed-off database of each shipped level, so floorplan, pins, clock trees
+and closure carry over: six gates on read data bit 9, written into the
+level's netlist and proved equal to the new synthesis, 18 to 20 touched nets
+routed alone, no cell moved and no gate swept (run record ECO 2). The
+hand-off of `rxfe` is now `rxfe-eco2` (on release 1.1), of `rxfe4`
+`rxfe4-eco2` and of its low-power variant `rxfe4-lp-eco2`. Setup and hold in
+func and capture, clocks, power and drop are those of each level's release
+within 5 ps (table below).
+The bench's search run now checks every `STATUS` read around the end of a
+sweep and fails on each level's RTL without the mend. No earlier ECO is
+retired: ECO 1 stays the base of `rxfe-eco2`.
 
 **Release 2.1: `rxfe4-lp`.** A low-power variant of `rxfe4` for the same
 chip slot: the same function cycle for cycle, the same abstract (but for six
@@ -95,6 +120,10 @@ Still open:
   because the testbench failed on the RTL as Yosys reads it. The stricter
   antenna deck was not run on its GDS, and the two mutants that survive in
   `rxfe4` survive in it too.
+- ECO 2 routes its touched nets on Metal2 to Metal4 only, and its patch
+  repair reads the func and capture constraints, not shift's, as release
+  1.1's does. Its gate-level change is written by a script for this one term
+  and rests on the proof against the new synthesis.
 - `rxfe`: the worst setup path is the release 1.1 patch's (+0.090 ns at
   sign-off), core insertion 2.579 ns in shift misses our aim of 2.5 ns, three
   wires of the kept nets reach their terminals on the splice's track, and one
@@ -182,7 +211,7 @@ rxfe4-lp route 3.
 | of which clock network / sequential / combinational / macros | | 12.37 / 23.16 / 17.88 / 45.94 mW | 7.39 / 22.34 / 17.99 / 45.94 mW | 7.36 / 22.34 / 18.00 / 45.94 mW | 7.40 / 22.35 / 18.02 / 45.94 mW | |
 | Clusters 0 to 3 / hb_decim / cdc_fifo / rank engine | | 17.64, 16.12, 17.66, 15.88 / 10.43 / 3.55 / 0.89 mW | | 17.11, 15.32, 16.97, 15.43 / 9.65 / 2.89 / 0.19 mW | 17.12, 15.32, 16.98, 15.43 / 9.66 / 2.89 / 0.20 mW | |
 | Setup, func and capture, slow, 5% OCV | >= 0 (aim +0.129 ns) | +0.130 ns | +0.125 ns | +0.114 ns | +0.156 ns | met |
-| Setup, shift | >= 0 | +3.103 ns | +2.878 ns | +4.014 ns | +4.169 ns | met |
+| Setup, shift | >= 0 | +3.103 ns | +2.878 ns | +4.014 ns | +2.848 ns (sign-off, `rst_adc_n` to an adc register) | met |
 | Hold, every mode | >= 0 (aim +0.080 ns) | +0.080 ns | +0.068 ns (fast) | +0.088 ns (fast) | +0.093 ns (fast) | met |
 | Core clock insertion, every mode, slow | <= 2.7 ns (aim 2.6 ns) | 2.470 / 2.478 ns | 2.632 / 2.662 ns | 2.311 / 2.340 ns | 2.294 / 2.328 ns (func / shift) | met |
 | Core clock skew, SRAM clock pins included | <= 0.6 ns (aim 0.583, open aim 0.50) | 0.583 ns | 0.827 ns | 0.500 ns | 0.479 ns (slow), 0.196 ns (fast) | met |
@@ -194,6 +223,30 @@ rxfe4-lp route 3.
 | Liberty arcs moved over 0.10 ns (printed, not a limit) | | | 1,398, at most 1.62 ns | 1,309, at most 1.26 ns | 1,382, at most 1.149 ns | |
 | Global-route overflow, DRC | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
 | Routing shorts, LVS | 0, clean | 0, clean | 0, clean | one Metal5 short to VSS over the rank memory | 0, clean | met |
+
+## Release 2.2 targets (ECO 2)
+
+Each ECO 2 level is signed off by its own configuration
+(`signoff/rxfe_eco2.toml`, `signoff/rxfe4_eco2.toml`,
+`signoff/rxfe4_lp_eco2.toml`) with its level's limits, its level's goals and a
+frozen table against its level's final database, and by
+`make LEVEL-eco2-own-checks`. Figures from the sign-off runs with `--record`
+of commit f1d24bd's flow (run record ECO 2); the clean checkout rebuilt the
+same final DEFs.
+
+| Target | Limit | rxfe-eco2 | rxfe4-eco2 | rxfe4-lp-eco2 | |
+| --- | --- | --- | --- | --- | --- |
+| Setup, func and capture, slow, 5% OCV | >= 0 | +0.090 ns | +0.130 ns | +0.152 ns | met |
+| Setup, shift | >= 0 | +3.233 ns | +3.103 ns | +2.848 ns | met |
+| Hold, every mode, fast | >= 0 | +0.077 ns | +0.080 ns | +0.093 ns | met |
+| Core clock insertion func / shift, skew, slow | <= 2.7 / 0.6 ns | 2.565 / 2.579, 0.547 ns | 2.470 / 2.478, 0.583 ns | 2.294 / 2.328, 0.479 ns | met |
+| Power, workload, typical | none, 94.4 mW for rxfe4-lp | 80.82 mW | 99.36 mW | 93.71 mW | met |
+| Static IR drop, VDD | <= 3% | 0.091% | 0.090% | 0.107% | met |
+| DRC, LVS, antennas, routing | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
+| Frozen: ports, pins, outline, placement, clock tree, Metal5 and above | unchanged | unchanged | unchanged | unchanged | met |
+| Cells moved / nets rerouted | 0 / the touched nets | 0 / 20 | 0 / 19 | 0 / 18 | met |
+| STATUS read at every edge around the end of a sweep (bench, search run) | busy or done | pass, fails without the mend | pass, fails without the mend | pass, fails without the mend | met |
+| OCC: two full-width pulses per capture, none under 45% | pass | pass | pass | pass | met |
 
 ## Building
 
@@ -233,7 +286,9 @@ something.
 
 The release 1.1 change is specified in the interface document (FIFO restart)
 and the specification (Release 1.1), and its review findings E1 to E4 are in
-the design review.
+the design review. The release 2.2 change is in the specification (Rank list,
+Release 2.2) and its test in the verification notes (STATUS at the end of a
+sweep).
 
 RTL freeze of `rxfe` was declared at commit 29345cb. One change followed, at commit
 614fe38: the LMS step is registered ahead of the coefficient add, because
