@@ -166,11 +166,12 @@ include mk/eco2.mk
 .PHONY: signoff own-checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # Three lanes share the 15 cores. Each lane builds its level, then its ECO 2 beside the level's sign-off, and runs
-# the ECO's sign-off once the level's has ended, so that at most four sign-offs run at once: seven side by side ran
-# the machine's 47 GB out of memory. The release lane builds release 1.0 and the ECO 1 on the 8 threads of their
-# flow, the rxfe4 and rxfe4-lp lanes start their flows at once on the threads that they are set to. A lane's own
-# checks and views follow, one make at a time. The comparisons of views run once all lanes have ended. Every part
+# the ECO's sign-off once the level's has ended. The release lane builds release 1.0 and the ECO 1 on the 8 threads
+# of their flow, the rxfe4 and rxfe4-lp lanes start their flows at once on the threads that they are set to. A lane's
+# own checks and views follow, one make at a time. The comparisons of views run once all lanes have ended. Every part
 # writes its log to build/signoff, and the logs are printed in order at the end.
+# A sign-off holds one of two slots while it runs. In its layout checks one takes 11 to 14 GB (5 GB in the command,
+# the rest in its DRC jobs), and four at once ran the machine's 47 GB out of memory.
 SIGNOFF_PARTS := release-flow rxfe-eco2-flow rxfe rxfe-eco1 rxfe-eco2 eco-own-checks rxfe-eco2-own-checks views \
   rxfe-eco2-views rxfe4-flow rxfe4-eco2-flow rxfe4 rxfe4-eco2 rxfe4-views rxfe4-own-checks rxfe4-eco2-own-checks \
   rxfe4-eco2-views rxfe4-lp-flow rxfe4-lp-eco2-flow rxfe4-lp rxfe4-lp-eco2 rxfe4-lp-views rxfe4-lp-own-checks \
@@ -185,12 +186,21 @@ signoff:
 	  echo "$$name: $$result in $$(( $$(date +%s) - start )) s$${verdict:+, $$verdict}" | tee -a build/signoff/parts.txt; \
 	  [ $$result = passed ]; \
 	}; \
+	slot() { \
+	  while :; do \
+	    for number in 1 2; do \
+	      flock -n -E 75 build/signoff/slot$$number.lock "$$@"; status=$$?; \
+	      [ $$status -eq 75 ] || return $$status; \
+	    done; \
+	    sleep 20; \
+	  done; \
+	}; \
 	( part release-flow $(SUB_MAKE) final eco-final; \
 	  part rxfe-eco2-flow $(SUB_MAKE) rxfe-eco2-final & eco2_flow=$$!; \
-	  part rxfe signoff run signoff/rxfe.toml -j 4 --out build/signoff/rxfe & release=$$!; \
-	  part rxfe-eco1 signoff run signoff/rxfe_eco1.toml -j 4 --out build/signoff/rxfe-eco1 & eco=$$!; \
+	  part rxfe slot signoff run signoff/rxfe.toml -j 6 --out build/signoff/rxfe & release=$$!; \
+	  part rxfe-eco1 slot signoff run signoff/rxfe_eco1.toml -j 6 --out build/signoff/rxfe-eco1 & eco=$$!; \
 	  wait $$eco2_flow; wait $$release; wait $$eco; \
-	  part rxfe-eco2 signoff run signoff/rxfe_eco2.toml -j 4 --out build/signoff/rxfe-eco2 & eco2=$$!; \
+	  part rxfe-eco2 slot signoff run signoff/rxfe_eco2.toml -j 6 --out build/signoff/rxfe-eco2 & eco2=$$!; \
 	  part eco-own-checks $(SUB_MAKE) -k eco-own-checks check-eco-patch check-eco-frozen-list; \
 	  part views $(SUB_MAKE) views; \
 	  wait $$eco2; \
@@ -198,20 +208,20 @@ signoff:
 	  part rxfe-eco2-views $(SUB_MAKE) rxfe-eco2-views ) & release_lane=$$!; \
 	( part rxfe4-flow $(SUB_MAKE) rxfe4-final; \
 	  part rxfe4-eco2-flow $(SUB_MAKE) rxfe4-eco2-final & eco2_flow=$$!; \
-	  part rxfe4 signoff run signoff/rxfe4.toml -j 5 --out build/signoff/rxfe4 & rxfe4_signoff=$$!; \
+	  part rxfe4 slot signoff run signoff/rxfe4.toml -j 6 --out build/signoff/rxfe4 & rxfe4_signoff=$$!; \
 	  part rxfe4-views $(SUB_MAKE) rxfe4-views rxfe4-check-views-bad; \
 	  wait $$eco2_flow; wait $$rxfe4_signoff; \
-	  part rxfe4-eco2 signoff run signoff/rxfe4_eco2.toml -j 5 --out build/signoff/rxfe4-eco2 & eco2_signoff=$$!; \
+	  part rxfe4-eco2 slot signoff run signoff/rxfe4_eco2.toml -j 6 --out build/signoff/rxfe4-eco2 & eco2_signoff=$$!; \
 	  part rxfe4-own-checks $(SUB_MAKE) rxfe4-own-checks; \
 	  wait $$eco2_signoff; \
 	  part rxfe4-eco2-own-checks $(SUB_MAKE) rxfe4-eco2-own-checks; \
 	  part rxfe4-eco2-views $(SUB_MAKE) rxfe4-eco2-views ) & rxfe4_lane=$$!; \
 	( part rxfe4-lp-flow $(SUB_MAKE) rxfe4-lp-final; \
 	  part rxfe4-lp-eco2-flow $(SUB_MAKE) rxfe4-lp-eco2-final & eco2_flow=$$!; \
-	  part rxfe4-lp signoff run signoff/rxfe4_lp.toml -j 5 --out build/signoff/rxfe4-lp & lp_signoff=$$!; \
+	  part rxfe4-lp slot signoff run signoff/rxfe4_lp.toml -j 6 --out build/signoff/rxfe4-lp & lp_signoff=$$!; \
 	  part rxfe4-lp-views $(SUB_MAKE) rxfe4-lp-views rxfe4-lp-check-views-bad; \
 	  wait $$eco2_flow; wait $$lp_signoff; \
-	  part rxfe4-lp-eco2 signoff run signoff/rxfe4_lp_eco2.toml -j 5 --out build/signoff/rxfe4-lp-eco2 & eco2_signoff=$$!; \
+	  part rxfe4-lp-eco2 slot signoff run signoff/rxfe4_lp_eco2.toml -j 6 --out build/signoff/rxfe4-lp-eco2 & eco2_signoff=$$!; \
 	  part rxfe4-lp-own-checks $(SUB_MAKE) rxfe4-lp-own-checks; \
 	  wait $$eco2_signoff; \
 	  part rxfe4-lp-eco2-own-checks $(SUB_MAKE) rxfe4-lp-eco2-own-checks; \
