@@ -306,7 +306,7 @@ corner. A dash means the stage was not reached.
      - 91,834 (synthesis, buffers counted)
      - 781,693
      - `ECO 2 <eco2.rst>`_
-   * - release-2.2
+   * - eco2-clean
      - f1d24bd (clean checkout, make signoff cut short by memory, ECO 2 sign-offs finished there)
      - GDS of every level, final DEFs of releases 1.0 to 2.2 as signed off, SIGNOFF PASS for rxfe-eco2, rxfe4-eco2 and rxfe4-lp-eco2
      - +0.090 / +0.130 / +0.152
@@ -317,3 +317,25 @@ corner. A dash means the stage was not reached.
      - 78,258 / 91,240 / 91,834 (synthesis, buffers counted)
      - 670,357 / 794,918 / 781,693
      - `ECO 2 <eco2.rst>`_
+   * - release-2.2-attempt
+     - 9b94636 (clean checkout, make signoff, stopped)
+     - GDS of every level, the rxfe-eco1 sign-off stopped by the out-of-memory killer with four sign-offs running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Release 2.2 sign-off <release_2_2.rst>`_
+   * - release-2.2
+     - 39f4e3b (clean checkout, make signoff)
+     - GDS of every level, SIGNOFF PASS for all seven configurations, every own check and view comparison passed, final DEFs as signed off
+     - +0.090 / +0.130 / +0.152
+     - 0
+     - +0.077 / +0.080 / +0.093
+     - 0
+     - 0
+     - 78,258 / 91,240 / 91,834 (synthesis, buffers counted)
+     - 670,357 / 794,918 / 781,693
+     - `Release 2.2 sign-off <release_2_2.rst>`_

@@ -232,9 +232,8 @@ differ in no structure and in no arc by more than 0.050 ns. The comparison
 target of that commit looked for ``rxfe``'s Liberty views under ``rxfe4``'s
 names and failed on release 1.1; the comparison was run by hand with
 ``--design rxfe`` and the target now passes the top (commit 6233292).
-``make signoff`` now runs
-each ECO 2 sign-off after its level's, at most four at once, as release 2.1's
-run did (commit 6db2f1a); that version has not been run end to end.
+The release's own sign-off
+run is in the run record Release 2.2 sign-off.
 
 What is not done
 ----------------

@@ -19,25 +19,19 @@ memories of clusters 0 and 1 and of the search along the north edge, of
 clusters 2 and 3 and the extension head along the south edge, the rank memory
 in the band.*
 
-**Status: release 2.2, signed off.** The release commit is f1d24bd. One
+**Status: release 2.2, signed off.** The release commit is 39f4e3b. One
 `make signoff` from a clean checkout of it rebuilt all seven configurations
-to GDS, and every final DEF matched its checksum: releases 1.0 (1d34be9f),
-1.1 (519f9694), 2.0 (f5c92a18) and 2.1 (035f24fd) unchanged, and the three
-ECO 2 levels (f83a65c7, e9f019ca, 37a5a5c7) as in the development checkout.
-That run started up to seven sign-offs at once, and the machine's
-out-of-memory killer stopped three of them, so the run was cut short. In the
-same clean checkout the ECO 2 sign-offs were then finished one per level:
-SIGNOFF PASS for `rxfe-eco2` (31 passed), `rxfe4-eco2` (31) and
-`rxfe4-lp-eco2` (31), and the own checks of the three ECO 2 databases,
-the views with their checks and the comparison of each ECO 2 level's views
-with its level's passed (no abstract difference, no Liberty arc moved by more
-than 0.050 ns). The four earlier levels were not signed off again in this run. Their
-final DEFs are byte for byte those that release 2.1's clean run signed off at
-commit 876159d (SIGNOFF PASS for `rxfe`, `rxfe-eco1`, `rxfe4` and
-`rxfe4-lp`), and the only change to their inputs since is a comment in the
-shift constraints. `make signoff` now runs at most four sign-offs at once
-(commit 6db2f1a) and names each level's top in the ECO 2 view comparison
-(6233292); that version has not been run end to end. Nothing is pending.
+to GDS, gave SIGNOFF PASS for `rxfe` (30 passed), `rxfe-eco1` (31),
+`rxfe4` (30), `rxfe4-lp` (30), `rxfe-eco2` (31), `rxfe4-eco2` (31) and
+`rxfe4-lp-eco2` (31), and passed every own check, view check and view
+comparison and the release DEF checksums (run record Release 2.2 sign-off).
+Since release 2.1 the earlier levels' inputs have changed in the release 1.1
+patch and route scripts (supply rules set again on a database read back from
+DEF, kept wiring joined on chosen layers, detached pins reconnected before
+the temporary ports go) and in a comment of the shift constraints. Their
+final DEFs are byte for byte those signed off: 1.0 (1d34be9f), 1.1
+(519f9694), 2.0 (f5c92a18) and 2.1 (035f24fd). The ECO 2 levels' are
+f83a65c7, e9f019ca and 37a5a5c7. Nothing is pending.
 
 **Release 2.2: ECO 2 on every shipped level.** A `STATUS` read at the edge
 after a completing sweep returned `SWEEP_BUSY` and `SWEEP_DONE` both low, as
@@ -259,7 +253,7 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `.ci/run` | the test command: model tests, `signoff --only lock,design,bench` on release 1.0, `--only lock,design,bench,mutants,coverage` on the shipped design of each level (ECO 2 on release 1.1, on `rxfe4` and on `rxfe4-lp`), the `rxfe4` top elaborated with four clusters and refused with three, the flow of each level through global placement with its checks, and the early sign-off of each; two lanes run side by side and it prints how many of the twelve steps passed and failed |
 | `make final` | release 1.0: synthesis to GDS in `build/flow/`, each stage redone when its inputs' content changes |
 | `make eco-final` | release 1.1: the patched copy, its synthesis, the proven patch of the release 1.0 database, the route of the touched nets and the final views in `build/eco1/` |
-| `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO, `rxfe4`, `rxfe4-lp`, and ECO 2 on the last three), the `signoff` command on each of the seven, the project's own checks on every ECO, `rxfe4` and `rxfe4-lp` database, the hand-off views of every block with their checks, the comparison of `rxfe4-lp`'s views with `rxfe4`'s and of each ECO 2 level's with its own level's, and the final DEFs of the releases against their signed-off checksums |
+| `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO, `rxfe4`, `rxfe4-lp`, and ECO 2 on the last three), the `signoff` command on each of the seven, the project's own checks on every ECO, `rxfe4` and `rxfe4-lp` database, the hand-off views of every block with their checks, the comparison of `rxfe4-lp`'s views with `rxfe4`'s and of each ECO 2 level's with its own level's, and the final DEFs of the releases against their signed-off checksums; two sign-offs run at a time, and the whole target took 203 minutes on 15 cores |
 | `make rxfe-eco2-final`, `make rxfe4-eco2-final`, `make rxfe4-lp-eco2-final` | release 2.2, ECO 2 on each shipped level: the patched copy and its synthesis, the gate-level change written into the level's netlist and proved equal to it, the proven patch of the level's final database, the route of the touched nets and the final views in `build/eco2/LEVEL/` |
 | `make LEVEL-eco2-own-checks`, `make LEVEL-eco2-views`, `make LEVEL-eco2-compare` | on an ECO 2 level (`rxfe`, `rxfe4`, `rxfe4-lp`): the own checks below, the patch proved against the new synthesis, the frozen list, the wiring comparison and the bench failing without the mend; its hand-off views in `build/eco2/LEVEL/views/`; its abstract and Liberty views against its own level's |
 | `make rxfe4-final` | `rxfe4`: the patched copy, its synthesis and the flow to GDS in `build/rxfe4/flow/` |
