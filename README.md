@@ -31,7 +31,7 @@ DEF, kept wiring joined on chosen layers, detached pins reconnected before
 the temporary ports go) and in a comment of the shift constraints. Their
 final DEFs are byte for byte those signed off: 1.0 (1d34be9f), 1.1
 (519f9694), 2.0 (f5c92a18) and 2.1 (035f24fd). The ECO 2 levels' are
-f83a65c7, e9f019ca and 37a5a5c7. Nothing is pending.
+f83a65c7, e9f019ca and 37a5a5c0. Nothing is pending.
 
 **Release 2.2: ECO 2 on every shipped level.** A `STATUS` read at the edge
 after a completing sweep returned `SWEEP_BUSY` and `SWEEP_DONE` both low, as
