@@ -160,7 +160,8 @@ include mk/eco2.mk
 
 # The whole sign-off from a clean checkout: every level from synthesis to GDS (release 1.0, the ECO of release 1.1
 # on its database, rxfe4 and its low-power variant rxfe4-lp, and ECO 2 on the last three), the signoff command on
-# each, the project's own checks on every ECO, rxfe4 and rxfe4-lp database, the hand-off views, the variant's views
+# each, the project's own checks on every ECO, rxfe4 and rxfe4-lp database, the stricter antenna deck on the GDS of
+# rxfe4-lp and rxfe4-lp-eco2, the hand-off views, the variant's views
 # against rxfe4's and each ECO 2 level's against its own, and the final DEFs of the releases against their
 # signed-off checksums.
 .PHONY: signoff own-checks
@@ -174,8 +175,8 @@ include mk/eco2.mk
 # the rest in its DRC jobs), and four at once ran the machine's 47 GB out of memory.
 SIGNOFF_PARTS := release-flow rxfe-eco2-flow rxfe rxfe-eco1 rxfe-eco2 eco-own-checks rxfe-eco2-own-checks views \
   rxfe-eco2-views rxfe4-flow rxfe4-eco2-flow rxfe4 rxfe4-eco2 rxfe4-views rxfe4-own-checks rxfe4-eco2-own-checks \
-  rxfe4-eco2-views rxfe4-lp-flow rxfe4-lp-eco2-flow rxfe4-lp rxfe4-lp-eco2 rxfe4-lp-views rxfe4-lp-own-checks \
-  rxfe4-lp-eco2-own-checks rxfe4-lp-eco2-views rxfe4-lp-compare eco2-compare
+  rxfe4-eco2-views rxfe4-lp-flow rxfe4-lp-eco2-flow rxfe4-lp rxfe4-lp-eco2 rxfe4-lp-views rxfe4-lp-antenna \
+  rxfe4-lp-own-checks rxfe4-lp-eco2-antenna rxfe4-lp-eco2-own-checks rxfe4-lp-eco2-views rxfe4-lp-compare eco2-compare
 
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/parts.txt; \
@@ -220,9 +221,11 @@ signoff:
 	  part rxfe4-lp-eco2-flow $(SUB_MAKE) rxfe4-lp-eco2-final & eco2_flow=$$!; \
 	  part rxfe4-lp slot signoff run signoff/rxfe4_lp.toml -j 6 --out build/signoff/rxfe4-lp & lp_signoff=$$!; \
 	  part rxfe4-lp-views $(SUB_MAKE) rxfe4-lp-views rxfe4-lp-check-views-bad; \
+	  part rxfe4-lp-antenna $(SUB_MAKE) rxfe4-lp-antenna-strict rxfe4-lp-antenna-strict-bad; \
 	  wait $$eco2_flow; wait $$lp_signoff; \
 	  part rxfe4-lp-eco2 slot signoff run signoff/rxfe4_lp_eco2.toml -j 6 --out build/signoff/rxfe4-lp-eco2 & eco2_signoff=$$!; \
 	  part rxfe4-lp-own-checks $(SUB_MAKE) rxfe4-lp-own-checks; \
+	  part rxfe4-lp-eco2-antenna $(SUB_MAKE) rxfe4-lp-eco2-antenna-strict; \
 	  wait $$eco2_signoff; \
 	  part rxfe4-lp-eco2-own-checks $(SUB_MAKE) rxfe4-lp-eco2-own-checks; \
 	  part rxfe4-lp-eco2-views $(SUB_MAKE) rxfe4-lp-eco2-views ) & lp_lane=$$!; \

@@ -340,6 +340,66 @@ for {set pass 0} {$pass < 60} {incr pass} {
   set target $next
 }
 
+# NETS ROUND A MACRO
+# No touched wire can cross a macro, so a new net whose driver and a load face each other across one goes round
+# it, far beyond the estimate that the repair below times. On rxfe4-lp's database with the memory input diodes,
+# ECO 2's nor4 north of the rank memory drove an and4 south of it through 620 um of wire, 2.72 ns of slew against
+# 2.507 ns. A level can have the new driver of such a net grow to drive 4, or 2 where its kind has no drive 4
+# (eco_patch_round_macros).
+# A target inside a macro counts on the side of its nearer edge, where the placement below puts the cell.
+proc macro_side {value low high} {
+  if {$value <= $low} { return -1 }
+  if {$value >= $high} { return 1 }
+  return [expr {$value - $low < $high - $value ? -1 : 1}]
+}
+proc facing_across {box a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  set within_x [expr {$x0 < $ax && $ax < $x1 && $x0 < $bx && $bx < $x1}]
+  set within_y [expr {$y0 < $ay && $ay < $y1 && $y0 < $by && $by < $y1}]
+  if {$within_x && [macro_side $ay $y0 $y1] != [macro_side $by $y0 $y1]} { return 1 }
+  if {$within_y && [macro_side $ax $x0 $x1] != [macro_side $bx $x0 $x1]} { return 1 }
+  return 0
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+if {[setting eco_patch_round_macros 0]} {
+  set grown 0
+  foreach inst $new_insts {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} continue
+    set position [dict get $target $inst]
+    set faces 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other eq $iterm || ![$other isInputSignal]} continue
+        set owner [$other getInst]
+        set load [expr {[dict exists $is_new $owner] ? [dict get $target $owner] : [pin_centre $other]}]
+        foreach box $macro_boxes {
+          if {[facing_across $box $position $load]} { set faces 1 }
+        }
+      }
+    }
+    if {!$faces} continue
+    foreach larger {4 2} {
+      set master [$db findMaster ${kind}_$larger]
+      if {$larger > $drive && $master ne "NULL"} {
+        puts "[$inst getName]: ${kind}_$drive to ${kind}_$larger, its net goes round a macro"
+        $inst swapMaster $master
+        incr grown
+        break
+      }
+    }
+  }
+  puts "new drivers grown for nets round a macro: $grown"
+}
+
 # FILLERS OUT
 # A new cell takes the nearest run of fillers or free sites wide enough for it and clear of other wiring,
 # within twenty rows of its target. Only the fillers under the cell are removed; the rest of a cut filler becomes free space.
@@ -601,6 +661,8 @@ place_cells $repair_insts
 # at its gates (the first routed patch had 213 against 200 on the rx_valid D net, 190 um from its driver).
 # A load more than 150 um from its driver gets a diode beside it. Nets with held wiring keep their release
 # route up to Metal5 and are left out: a diode beside their kept via stacks stopped the router short of them.
+# Where a level asks for it (eco_patch_round_macros), a load that faces its driver across a macro gets one too.
+set round_macros [setting eco_patch_round_macros 0]
 set diode_insts {}
 dict for {name kinds} $touched {
   if {("new" ni $kinds && "gained" ni $kinds) || [dict exists $touched_held $name]} continue
@@ -612,7 +674,13 @@ dict for {name kinds} $touched {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
     lassign [pin_centre $iterm] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= 150.0} continue
+    set across 0
+    if {$round_macros} {
+      foreach box $macro_boxes {
+        if {[facing_across $box [list $driver_x $driver_y] [list $x $y]]} { set across 1 }
+      }
+    }
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 150.0 && !$across} continue
     set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] ${prefix}_diode_[llength $diode_insts]]
     [$diode findITerm A] connect $net
     lappend diode_insts $diode

@@ -295,6 +295,13 @@ endef
 
 $(foreach level,$(ECO2_LEVELS),$(eval $(call eco2_level,$(level))))
 
+# STRICT ANTENNA DECK
+# rxfe4's stricter copy of the kit's deck on the low-power ECO's GDS.
+.PHONY: rxfe4-lp-eco2-antenna-strict
+rxfe4-lp-eco2-antenna-strict:
+	$(MAKE) rxfe4-antenna-strict RXFE4_ANTENNA=$(RXFE4_LP_ECO2_BUILD)/antenna RXFE4_ANTENNA_GDS=$(RXFE4_LP_ECO2_BUILD)/final.gds \
+	  RXFE4_LEVEL=$(RXFE4_LP_ECO2_NAME)
+
 # BAD INPUTS
 # The STATUS term built with an OR in place of the AND that takes the served request must fail the proof
 # against the new synthesis, and a held net that neither netlist has must stop the keep list.

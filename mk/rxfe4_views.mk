@@ -37,7 +37,9 @@ rxfe4-check-views-bad:
 # metal reaches also clears the lower layers, where the block's port nets and the chip's wires to them can
 # break the rule. The copy drops that flag and zeroes a layer's ratio only where a diode is joined at that
 # layer or below. It is made from the kit's deck at run time, and each substitution must take.
-RXFE4_ANTENNA := $(RXFE4_BUILD)/antenna
+# An ECO level names its own GDS and folder (RXFE4_ANTENNA_GDS, RXFE4_ANTENNA).
+RXFE4_ANTENNA ?= $(RXFE4_BUILD)/antenna
+RXFE4_ANTENNA_GDS ?= $(RXFE4_FLOW)/final.gds
 KIT_DRC_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
 
@@ -45,7 +47,7 @@ ANTENNA_THREADS ?= 4
 
 $(RXFE4_ANTENNA)/sources.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(RXFE4_FLOW)/final.gds > $@.new || { rm -f $@.new; exit 1; }
+	@sha256sum $(RXFE4_ANTENNA_GDS) > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The copy is written again only when its text changes, so that the half-hour run follows the deck, not a date.
@@ -62,11 +64,11 @@ $(RXFE4_ANTENNA)/strict.drc: $(KIT_DRC_DIR)/antenna.drc FORCE
 $(RXFE4_ANTENNA)/rxfe4.lyrdb: $(RXFE4_ANTENNA)/sources.sum $(RXFE4_ANTENNA)/strict.drc
 	@date +%s > $(RXFE4_ANTENNA)/start
 	rm -f $@
-	klayout -b -r $(RXFE4_ANTENNA)/strict.drc -rd input=$(abspath $(RXFE4_FLOW))/final.gds -rd topcell=rxfe4 \
+	klayout -b -r $(RXFE4_ANTENNA)/strict.drc -rd input=$(abspath $(RXFE4_ANTENNA_GDS)) -rd topcell=rxfe4 \
 	  -rd report=$(abspath $@.tmp) -rd threads=$(ANTENNA_THREADS) > $(RXFE4_ANTENNA)/deck.log 2>&1 \
 	  || { tail -20 $(RXFE4_ANTENNA)/deck.log; exit 1; }
 	mv $@.tmp $@
-	@echo "strict antenna deck on rxfe4: $$(( $$(date +%s) - $$(cat $(RXFE4_ANTENNA)/start) )) s" | tee $(RXFE4_ANTENNA)/time.txt
+	@echo "strict antenna deck on $(RXFE4_LEVEL): $$(( $$(date +%s) - $$(cat $(RXFE4_ANTENNA)/start) )) s" | tee $(RXFE4_ANTENNA)/time.txt
 
 # A ratio may stand up to 1.1 times its rule's limit, 220 against the metal limit of 200.
 rxfe4-antenna-strict: $(RXFE4_ANTENNA)/rxfe4.lyrdb scripts/antenna_report.py

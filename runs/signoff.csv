@@ -93,20 +93,20 @@ rxfe4-lp,bench_afe_to_fft_cycles,16
 rxfe4-lp,bench_cycles,24744
 rxfe4-lp,bench_fft_samples_per_cycle,2
 rxfe4-lp,bench_shortest_echo_samples,22
-rxfe4-lp,cell_area_um2,781582
+rxfe4-lp,cell_area_um2,783465
 rxfe4-lp,core_area_um2,3.98119e+06
 rxfe4-lp,die_area_um2,4.06992e+06
 rxfe4-lp,die_aspect_ratio,1.49155
-rxfe4-lp,excepted_endpoints,16812
+rxfe4-lp,excepted_endpoints,16804
 rxfe4-lp,exceptions,32
-rxfe4-lp,hold_slack_ns,0.093133
+rxfe4-lp,hold_slack_ns,0.099201
 rxfe4-lp,max_delays_ns,9.4
 rxfe4-lp,period_ns,9.435
-rxfe4-lp,power_mw,93.7049
-rxfe4-lp,setup_slack_ns,0.156326
+rxfe4-lp,power_mw,93.7277
+rxfe4-lp,setup_slack_ns,0.18027
 rxfe4-lp,synth_cells,91188
-rxfe4-lp,timed_endpoints,34677
-rxfe4-lp,wire_length_um,2.88435e+06
+rxfe4-lp,timed_endpoints,34673
+rxfe4-lp,wire_length_um,2.88426e+06
 rxfe4-lp-eco2,bench_afe_to_fft_cycles,16
 rxfe4-lp-eco2,bench_cycles,24744
 rxfe4-lp-eco2,bench_fft_samples_per_cycle,2

@@ -169,6 +169,13 @@ if {$mode eq "func"} {
   if {[setting eco_shift_sram_hold ""] ne ""} { pad_sram_hold eco_shift [setting eco_shift_sram_hold ""] }
 }
 
+# MEMORY INPUT DIODES
+# After the repairs, so that each diode lands on the net that reaches the pin (eco_sram_diodes names the rounds).
+if {$mode in [setting eco_sram_diodes ""]} {
+  source [file dirname [info script]]/../rxfe4_lp/sram_diodes.tcl
+  sram_input_diodes eco_$mode
+}
+
 # LEGALIZATION
 # Old cells keeping their master are locked, so only new and resized ones move.
 set locked {}

@@ -39,3 +39,9 @@ set flow_settings(eco_detour_macro_slew) 0.45
 # repaired hold to 0.1 ns, and its full reroute took 0.03 ns. Every other endpoint stayed over 0.098 ns. The
 # shift round puts a delay cell beside each memory input pin under 0.15 ns of hold after its repair.
 set flow_settings(eco_shift_sram_hold) 0.15
+
+# MEMORY INPUT DIODES
+# The stricter antenna deck, which counts the SRAMs' own wiring, read 225 against 200 on Metal3 at the extension
+# head memory's address pin A_ADDR[5] in rxfe4-lp-route-3, where check_antennas saw no fault. The
+# last full reroute is the shift round's, so that round puts a diode beside every SRAM input pin that logic drives.
+set flow_settings(eco_sram_diodes) shift

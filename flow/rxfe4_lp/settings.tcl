@@ -11,3 +11,11 @@ set flow_settings(adc_tree) own
 # tracks there, six iterations of detailed routing on the same tree stage's database ended with no violation
 # (248 without it).
 set flow_settings(rank_topmetal1_adjustment) 0.5
+
+# ECO PATCH ROUND THE MACROS
+# With the memory input diodes, ECO 2 put a nor4 north of the rank memory and the and4 that it drives south of it.
+# The touched-net route took their net round the memory's west end, 620 um of wire: 2.72 ns of slew against
+# 2.507 ns, and 226 against 200 in the antenna check at the and4, which lies 117 um from its driver and got no
+# diode. The patch gives a new driver of a net that goes round a macro drive 4, or 2 where its kind has none, and
+# each load across a macro from its driver a diode.
+set flow_settings(eco_patch_round_macros) 1
