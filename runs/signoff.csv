@@ -111,17 +111,17 @@ rxfe4-lp-eco2,bench_afe_to_fft_cycles,16
 rxfe4-lp-eco2,bench_cycles,24744
 rxfe4-lp-eco2,bench_fft_samples_per_cycle,2
 rxfe4-lp-eco2,bench_shortest_echo_samples,22
-rxfe4-lp-eco2,cell_area_um2,781693
+rxfe4-lp-eco2,cell_area_um2,783589
 rxfe4-lp-eco2,core_area_um2,3.98119e+06
 rxfe4-lp-eco2,die_area_um2,4.06992e+06
 rxfe4-lp-eco2,die_aspect_ratio,1.49155
-rxfe4-lp-eco2,excepted_endpoints,16812
+rxfe4-lp-eco2,excepted_endpoints,16804
 rxfe4-lp-eco2,exceptions,32
-rxfe4-lp-eco2,hold_slack_ns,0.093133
+rxfe4-lp-eco2,hold_slack_ns,0.099201
 rxfe4-lp-eco2,max_delays_ns,9.4
 rxfe4-lp-eco2,period_ns,9.435
-rxfe4-lp-eco2,power_mw,93.706
-rxfe4-lp-eco2,setup_slack_ns,0.151572
+rxfe4-lp-eco2,power_mw,93.7288
+rxfe4-lp-eco2,setup_slack_ns,0.180269
 rxfe4-lp-eco2,synth_cells,91834
-rxfe4-lp-eco2,timed_endpoints,34677
-rxfe4-lp-eco2,wire_length_um,2.88723e+06
+rxfe4-lp-eco2,timed_endpoints,34673
+rxfe4-lp-eco2,wire_length_um,2.88684e+06
