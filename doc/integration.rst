@@ -53,11 +53,23 @@ the chip it changes only this:
   without a difference. No Liberty view differs in structure, and no arc
   moved by more than 0.10 ns: the largest moves are 0.048 ns on ``rxfe``
   (``cfg_wdata[2]`` against ``clk_cfg``), 0.050 ns on ``rxfe4``
-  (``cfg_wdata[20]``) and 0.042 ns on ``rxfe4-lp`` (``cfg_rdata[23]``), all at
+  (``cfg_wdata[20]``) and 0.042 ns on ``rxfe4-lp`` (``cfg_rdata[23]``; 0.041 ns
+  in release 2.3), all at
   the slow corner, and the clock tree paths move by 4 ps at most (``make
   LEVEL-eco2-compare``, run in the clean checkout of the release commit).
 * Firmware that polls ``SWEEP_BUSY`` no longer sees a completing sweep as
   stopped. A read at the end of a sweep returns either busy or done.
+
+Release 2.3
+-----------
+
+Release 2.3 changes the layout of ``rxfe4-lp`` and ``rxfe4-lp-eco2`` alone.
+Every SRAM input pin of ``rxfe4-lp`` that logic drives has an antenna diode
+beside it (349 in all), placed and routed by the variant's last ECO round,
+and ECO 2 is made again on that database with the same patch. Ports, pins,
+outline and abstract are those of release 2.1 and 2.2, and the chip takes the
+new netlist, SPEF, Liberty and GDS of ``rxfe4-lp-eco2``. The figures of the
+section Low-power variant rxfe4-lp are from release 2.3.
 
 Hand-off views
 --------------
@@ -707,7 +719,13 @@ The stricter copy of the kit's antenna deck, which counts a diode only where
 it is joined at the layer being judged or below, runs on the block's GDS with
 ``make rxfe4-antenna-strict`` and fails on a ratio over 1.1 times its rule's
 limit (220 for the metal ratio). On rxfe4-route-1 it found no item in
-665 s on four threads. The block's GDS holds only the block's wires, so the
+665 s on four threads. ``make signoff`` runs it on the GDS of ``rxfe4-lp``
+and ``rxfe4-lp-eco2`` (``make rxfe4-lp-antenna-strict``,
+``make rxfe4-lp-eco2-antenna-strict``), where two gates of the scan
+flip-flop ``u_afe_capture.samples[45]`` read 201.8 and stand. It counts the
+metal inside the SRAMs, which ``check_antennas`` does not, so every SRAM input
+pin of ``rxfe4-lp`` that logic drives has a diode beside it. The block's GDS
+holds only the block's wires, so the
 chip's own run of that deck on its merged layout is what covers the nets into
 the pins.
 
@@ -727,14 +745,16 @@ no diode inside the block. The chip places, supplies and tests it as
 ``rxfe4``. What differs is its power, the clock tree
 path of each clock pin and the timing of its ports, and the chip must take
 its Liberty views and time again. The figures below are from run
-rxfe4-lp-route-3, signed off (run record rxfe4-lp route 3); the earlier
-passes' are in run records rxfe4-lp route 1 and rxfe4-lp route 2.
+rxfe4-lp-route-4 of release 2.3, rebuilt and signed off by the clean run of
+commit 4abf66d (run record rxfe4-lp memory input diodes); release 2.1's run
+rxfe4-lp-route-3 and the earlier passes are in run records rxfe4-lp route 1
+to 3.
 
 Power
 ~~~~~
 
 The grid and supply pins are those of ``rxfe4``. Sign-off of
-rxfe4-lp-route-3 draws 93.7 mW on the workload run (typical corner), against
+rxfe4-lp-route-4 draws 93.7 mW on the workload run (typical corner), against
 99.4 mW for ``rxfe4``, and gives a worst static drop of 0.107% of the supply
 from the block's pins (``rxfe4``: 0.09%). The chip grid may therefore drop at
 most 2.89% (34.7 mV) down to the pins.
@@ -744,9 +764,9 @@ Clock tree paths
 
 ``make rxfe4-lp-compare-liberty`` writes every difference of the Liberty
 views from release 2.0's to ``build/rxfe4_lp/compare/liberty.txt``. The clock
-tree paths change as follows (rise, in ns, release 2.0 to rxfe4-lp-route-3):
+tree paths change as follows (rise, in ns, release 2.0 to rxfe4-lp-route-4):
 
-.. list-table:: Latest clock tree path, rising edge, rxfe4-lp-route-3 against rxfe4-route-1 (ns)
+.. list-table:: Latest clock tree path, rising edge, rxfe4-lp-route-4 against rxfe4-route-1 (ns)
    :header-rows: 1
 
    * - Clock
@@ -756,32 +776,32 @@ tree paths change as follows (rise, in ns, release 2.0 to rxfe4-lp-route-3):
      - Fast
    * - ``clk_core``
      - func, capture
-     - 2.263 to 2.102 (-0.161)
-     - 1.423 to 1.340 (-0.083)
-     - 0.946 to 0.908 (-0.038)
+     - 2.263 to 2.110 (-0.153)
+     - 1.423 to 1.339 (-0.084)
+     - 0.946 to 0.907 (-0.039)
    * - ``adc_clk``
      - func, capture
-     - 1.440 to 1.362 (-0.078)
-     - 0.897 to 0.848 (-0.049)
-     - 0.593 to 0.556 (-0.036)
+     - 1.440 to 1.363 (-0.077)
+     - 0.897 to 0.849 (-0.049)
+     - 0.593 to 0.557 (-0.036)
    * - ``clk_cfg``
      - func, capture
-     - 0.872 to 0.847 (-0.025)
-     - 0.542 to 0.529 (-0.014)
-     - 0.351 to 0.347 (-0.003)
+     - 0.872 to 0.841 (-0.032)
+     - 0.542 to 0.524 (-0.019)
+     - 0.351 to 0.342 (-0.009)
    * - ``scan_clk``
      - shift
-     - 2.290 to 2.158 (-0.132)
-     - 1.433 to 1.348 (-0.085)
-     - 0.964 to 0.916 (-0.048)
+     - 2.290 to 2.147 (-0.144)
+     - 1.433 to 1.347 (-0.086)
+     - 0.964 to 0.915 (-0.049)
 
-The earliest paths move by at most 0.080 ns (``scan_clk``, falling edge,
-shift, slow), inside the 0.10 ns aim, and ``clk_core``'s (the OCC control
+The earliest paths move by at most 0.078 ns (``scan_clk``, falling edge,
+shift, typical), inside the 0.10 ns aim, and ``clk_core``'s (the OCC control
 flip-flops) by less than 0.01 ns. The latest ``clk_core`` and ``scan_clk``
-paths are earlier by more than the 0.10 ns aim at the slow corner (0.161 and
-0.193 ns for ``clk_core``'s rising and falling edges, 0.132 and 0.174 ns for
+paths are earlier by more than the 0.10 ns aim at the slow corner (0.153 and
+0.174 ns for ``clk_core``'s rising and falling edges, 0.144 and 0.156 ns for
 ``scan_clk``'s; in the first pass they were later by 0.164 and 0.148 ns), and
-``adc_clk``'s falling edge by 0.106 ns, so a chip that balances its tree
+``adc_clk``'s falling edge by 0.105 ns, so a chip that balances its tree
 against release 2.0's views must balance ``clk_core``, ``scan_clk`` and
 ``adc_clk`` again for this block.
 
@@ -789,9 +809,9 @@ Timing at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every port arc of the views differs from release 2.0's, because the variant
-is placed and routed anew from its own netlist. Per mode and corner, 86 to
-237 arcs move by more than 0.10 ns (1,382 in all), at most 1.149 ns (setup of
-``cfg_wdata[18]`` against ``scan_clk``, shift, slow). The ports with the most
+is placed and routed anew from its own netlist. Per mode and corner, 88 to
+238 arcs move by more than 0.10 ns (1,373 in all), at most 1.187 ns (setup of
+``cfg_wdata[4]`` against ``scan_clk``, shift, slow). The ports with the most
 such entries are ``afe_data``, ``cfg_wdata``, ``cfg_rdata``, ``cfg_addr``,
 ``scan_in`` and ``fft_data``. Every arc stays
 within the port budgets of ``rxfe4`` (sign-off's ``slack`` check), so a chip that meets those budgets needs no change, but a

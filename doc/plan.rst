@@ -1168,7 +1168,7 @@ built by ``flow/rxfe4_lp/clock_trees.tcl`` instead of the tree builder:
 Routing and ECO rounds
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The variant keeps ``rxfe4``'s route and ECO rounds, with three additions of
+The variant keeps ``rxfe4``'s route and ECO rounds, with four additions of
 its own, each switched on in ``flow/rxfe4_lp/settings.tcl`` or
 ``flow/rxfe4_lp/eco_settings.tcl``:
 
@@ -1191,8 +1191,16 @@ its own, each switched on in ``flow/rxfe4_lp/settings.tcl`` or
   pins that its repair had brought to 0.1 ns. After its hold repair, the shift
   round puts a delay cell beside each memory input pin still under 0.15 ns
   (``eco_shift_sram_hold``), as the func round does under 0.1 ns.
+* An SRAM input pin carries up to 41% of the antenna limit in the macro's
+  own wiring, which ``check_antennas`` does not count (the extension head
+  memory's ``A_ADDR[5]``: 13.27 um2 of Metal2 on 0.20085 um2 of gate). After
+  its repairs, the shift round, which routes every wire for the last time,
+  puts an antenna diode beside every SRAM input pin that logic drives
+  (``eco_sram_diodes``, ``flow/rxfe4_lp/sram_diodes.tcl``). A tied input has
+  its own tie cell 10 to 30 um away and gets none.
 
-Run record rxfe4-lp route 3 gives what each of these did.
+Run records rxfe4-lp route 3 and rxfe4-lp memory input diodes give what each
+of these did.
 
 Release 2.2
 -----------
@@ -1239,3 +1247,21 @@ The mend is ECO 2, made on the signed-off final database of each level:
   placement and clock tree kept, Metal5, TopVia1, TopMetal1 and TopMetal2
   unchanged, no cell moved, and at most as many nets rerouted as the patch
   touches.
+
+Release 2.3
+-----------
+
+Release 2.3 changes the layout of ``rxfe4-lp`` and ``rxfe4-lp-eco2`` only.
+The stricter antenna deck found the gates of one address pin of the
+extension head memory over the rule, at 223.8 against 200 on Metal3 in
+release 2.1's GDS, since the memory's own wiring on that pin is a third of
+the limit. The variant's
+shift round now puts a diode beside every SRAM input pin that logic drives
+(Routing and ECO rounds), and ECO 2 is made again on the new database with the
+same patch. On that database ECO 2 places one new ``nor4`` north of the rank
+memory and the ``and4`` that it drives south of it, and no touched wire can
+cross the memory. For ``rxfe4-lp`` the patch therefore gives a new driver of
+a net that goes round a macro drive 4, or 2 where its kind has no drive 4, and
+each load across a macro from its driver an antenna diode
+(``eco_patch_round_macros``). Function, ports, abstract and every other
+level's database are unchanged.

@@ -339,3 +339,47 @@ corner. A dash means the stage was not reached.
      - 78,258 / 91,240 / 91,834 (synthesis, buffers counted)
      - 670,357 / 794,918 / 781,693
      - `Release 2.2 sign-off <release_2_2.rst>`_
+   * - rxfe4-lp-route-4
+     - 4abf66d
+     - GDS, SIGNOFF PASS in the development checkout (29 passed), stricter antenna deck 201.8 (stands)
+     - +0.180
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 91,188 (synthesis, buffers counted)
+     - 783,465
+     - `rxfe4-lp memory input diodes <rxfe4_lp_diodes.rst>`_
+   * - rxfe4-lp-eco2-2, attempts 1 to 3
+     - working tree ahead of 4abf66d
+     - ECO 2 on rxfe4-lp-route-4: touched-net route stopped on an antenna violation (226), then sign-off electrical failed on 2.718 ns of slew and on 314.8 fF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `rxfe4-lp memory input diodes <rxfe4_lp_diodes.rst>`_
+   * - rxfe4-lp-eco2-2
+     - 4abf66d
+     - GDS, SIGNOFF PASS in the development checkout (30 passed), stricter antenna deck 201.8 (stands)
+     - +0.180
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 91,834 (synthesis, buffers counted)
+     - 783,589
+     - `rxfe4-lp memory input diodes <rxfe4_lp_diodes.rst>`_
+   * - release-2.3
+     - 4abf66d (clean checkout, make signoff)
+     - GDS of every level with the final DEFs of the checksum file, SIGNOFF PASS for six configurations; rxfe4-lp-eco2 failed the record check alone on the commit's stale figures, and its part of the target was still running at landing
+     - +0.090 / +0.130 / +0.180
+     - 0
+     - +0.077 / +0.080 / +0.099
+     - 0
+     - 0
+     - 78,258 / 91,240 / 91,834 (synthesis, buffers counted)
+     - 670,357 / 794,918 / 783,589
+     - `rxfe4-lp memory input diodes <rxfe4_lp_diodes.rst>`_

@@ -11,12 +11,26 @@ rule on both, an address pin of the extension head memory:
 
    u_rx_window.u_head.u_ram/A_ADDR[5] (net net17884): 225 on Metal3, against 200
 
-That run is not part of this record, which did not run the deck on the
-release 2.1 and 2.2 GDS. ``check_antennas`` in the flow and in sign-off found
-no violation on either database, because it does not count the metal inside
-the macro. The memory's LEF gives that pin 13.27 um2 of Metal2 on 0.20085 um2
-of gate (``ANTENNAMAXAREACAR`` 66.97), a third of the limit before any route
-reaches it.
+We rebuilt release 2.1's layout (the old shift round on this run's func round
+database gave final DEF md5 035f24fd, the signed-off one) and ran the deck
+on its GDS with the project's report parser:
+
+.. code-block:: text
+
+   antenna.lyrdb: top cell rxfe4, 31 rules, 20 items
+   worst ratio 223.8 (Ant.b_Metal3, limit 200) at gate (2111.17,183.26;2111.17,183.82;2111.3,183.82;2111.3,183.26)
+   ERROR Ant.b_Metal3 ratio 223.8 over 220 (limit 200) at gate (2111.17,181.235;2111.17,182.22;2111.3,182.22;2111.3,181.235)
+   ANTENNA STRICT FAIL
+
+The two gates lie inside the extension head memory (placed at 1766.96,
+11.34 um, flipped), within 3 um in x of its ``A_ADDR[5]`` pin, and read 223.8
+on Metal3 and on every layer above. The deck was not run here on release 2.2's
+``rxfe4-lp-eco2`` GDS, whose ECO did not touch that net.
+``check_antennas`` in the flow and in sign-off found no violation on either
+database, because it does not count the metal inside the macro. The
+memory's LEF gives that pin 13.27 um2 of Metal2 on 0.20085 um2 of gate
+(``ANTENNAMAXAREACAR`` 66.97), a third of the limit before any route reaches
+it.
 
 Two runs are recorded here, both with eight threads in ``build/rxfe4_lp/flow``
 and ``build/eco2/rxfe4_lp``: rxfe4-lp-route-4, the variant's flow with the change,
@@ -122,9 +136,9 @@ final stage (func).
      - rxfe4-lp-eco2 (2.2)
      - rxfe4-lp-eco2-2
    * - Stricter antenna deck, worst ratio (limit 200, stands to 220)
-     - 225 on Metal3 (not run here)
+     - 223.8 on Metal3 (225 in the f9a992d measurement)
      - 201.8, stands
-     - 225 on Metal3 (not run here)
+     - 225 on Metal3 (f9a992d measurement, not run here)
      - 201.8, stands
    * - Setup, func and capture
      - +0.156 ns
@@ -189,8 +203,8 @@ Sign-off of rxfe4-lp-eco2-2 (58 minutes on six jobs, beside the clean run below)
    figures: power_mw=93.729 setup_slack_ns=0.18027 hold_slack_ns=0.099201 cell_area_um2=7.8359e+05 wire_length_um=2.8868e+06
    SIGNOFF PASS rxfe4-lp-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The stricter deck on both GDS files (758 and 979 s on four threads, beside
-other runs):
+The stricter deck on both new GDS files (758 and 979 s on four threads,
+beside other runs):
 
 .. code-block:: text
 
@@ -201,7 +215,8 @@ other runs):
 The ten items are two gates of the scan flip-flop
 ``u_afe_capture.samples[45]`` beside the west edge, at 201.8 on Metal3 and on
 every layer above, which the deck's rule lets stand up to 220. The same two
-gates read the same on both GDS files.
+gates read the same on both new GDS files and on the rebuilt release 2.1
+GDS.
 
 Not run
 -------
@@ -210,3 +225,83 @@ The stricter deck was not run on the GDS of ``rxfe``, ``rxfe-eco1``,
 ``rxfe-eco2``, ``rxfe4`` or ``rxfe4-eco2`` in this work (``rxfe4``'s was run
 for release 2.0 and found no item). ``make signoff`` runs it on
 ``rxfe4-lp`` and ``rxfe4-lp-eco2`` only.
+
+Release 2.3 sign-off
+--------------------
+
+One ``make signoff`` in a clean checkout of commit 4abf66d, started at
+16:00 with its own build folder, while the development sign-off of
+rxfe4-lp-eco2-2, CI and the rebuild of release 2.1's layout above ran beside
+it. It rebuilt every level to GDS, and every final DEF matches
+``signoff/release_defs.md5`` (``md5sum --check``, run on the clean build
+before the target's own check):
+
+.. code-block:: text
+
+   build/flow/final.def: OK          build/eco2/rxfe/final.def: OK
+   build/eco1/final.def: OK          build/eco2/rxfe4/final.def: OK
+   build/rxfe4/flow/final.def: OK    build/eco2/rxfe4_lp/final.def: OK
+   build/rxfe4_lp/flow/final.def: OK
+
+Parts in the order they ended:
+
+.. code-block:: text
+
+   rxfe4-flow: passed in 3437 s
+   release-flow: passed in 3726 s
+   rxfe4-lp-flow: passed in 3811 s
+   rxfe4-views: passed in 829 s
+   rxfe4-eco2-flow: passed in 857 s
+   rxfe-eco2-flow: passed in 696 s
+   rxfe4-lp-views: passed in 728 s
+   rxfe4-lp-eco2-flow: passed in 742 s
+   rxfe4-lp-antenna: passed in 1075 s
+   rxfe-eco1: passed in 2550 s,
+      SIGNOFF PASS rxfe-eco1: 31 passed; not applicable: rebuilt, levels, faults
+   rxfe4: passed in 2974 s,
+      SIGNOFF PASS rxfe4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   rxfe4-own-checks: passed in 349 s
+   rxfe: passed in 4732 s,
+      SIGNOFF PASS rxfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   eco-own-checks: passed in 284 s
+   rxfe4-eco2: passed in 2598 s,
+      SIGNOFF PASS rxfe4-eco2: 31 passed; not applicable: rebuilt, levels, faults
+   views: passed in 281 s
+   rxfe4-eco2-own-checks: passed in 494 s
+   rxfe4-eco2-views: passed in 428 s
+   rxfe-eco2: passed in 2397 s,
+      SIGNOFF PASS rxfe-eco2: 31 passed; not applicable: rebuilt, levels, faults
+   rxfe-eco2-own-checks: passed in 351 s
+   rxfe-eco2-views: passed in 297 s
+   rxfe4-lp: passed in 7928 s,
+      SIGNOFF PASS rxfe4-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   rxfe4-lp-own-checks: passed in 312 s
+   rxfe4-lp-eco2-antenna: passed in 4 s
+
+The last part found its report up to date, since the deck had been run by
+hand on the same GDS in the clean build (1,079 s, ``ANTENNA STRICT PASS``,
+worst 201.8).
+
+The sign-off of ``rxfe4-lp-eco2`` in the clean build, run by hand with the
+same command in the second slot once ``rxfe4-lp``'s had started (so that
+two sign-offs ran at a time), failed one check:
+
+.. code-block:: text
+
+   FAIL  record       19 of 20 items passed, 0 s
+           fail excepted_endpoints: 16804, recorded as 16812 (within 0.02)
+   SIGNOFF FAIL rxfe4-lp-eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Commit 4abf66d's ``runs/signoff.csv`` held release 2.2's figures of
+``rxfe4-lp-eco2``, because the development run's ``--record`` had not ended
+when the clean run started. Those rows were committed in 6d4f04a. The
+target's own sign-off of ``rxfe4-lp-eco2`` reads the same file and was still
+running at landing, as were the level's own checks, views and the view
+comparisons that follow it. The same own checks, views, comparison and
+stricter deck had passed when run by hand in the clean build
+(``make rxfe4-lp-eco2-own-checks``, ``-views``, ``-compare``: scan shift,
+OCC at slow and fast with 754 captures each, four-state runs, TopMetal2,
+clock tree in every mode, floorplan, patch proof, frozen list, wiring, the
+bench without the mend; abstract without a difference, Liberty with no
+structural difference and at most 0.041 ns). Release 2.3 is therefore not
+signed off until a clean run of a commit that holds the new rows passes.

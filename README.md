@@ -19,19 +19,41 @@ memories of clusters 0 and 1 and of the search along the north edge, of
 clusters 2 and 3 and the extension head along the south edge, the rank memory
 in the band.*
 
-**Status: release 2.2, signed off.** The release commit is 39f4e3b. One
-`make signoff` from a clean checkout of it rebuilt all seven configurations
-to GDS, gave SIGNOFF PASS for `rxfe` (30 passed), `rxfe-eco1` (31),
-`rxfe4` (30), `rxfe4-lp` (30), `rxfe-eco2` (31), `rxfe4-eco2` (31) and
-`rxfe4-lp-eco2` (31), and passed every own check, view check and view
-comparison and the release DEF checksums (run record Release 2.2 sign-off).
-Since release 2.1 the earlier levels' inputs have changed in the release 1.1
-patch and route scripts (supply rules set again on a database read back from
-DEF, kept wiring joined on chosen layers, detached pins reconnected before
-the temporary ports go) and in a comment of the shift constraints. Their
-final DEFs are byte for byte those signed off: 1.0 (1d34be9f), 1.1
-(519f9694), 2.0 (f5c92a18) and 2.1 (035f24fd). The ECO 2 levels' are
-f83a65c7, e9f019ca and 37a5a5c0. Nothing is pending.
+**Status: release 2.3, built and checked, not yet signed off.** The release
+commit is 4abf66d. One `make signoff` from a clean checkout of it rebuilt all
+seven configurations to GDS, every final DEF matching
+`signoff/release_defs.md5`, and gave SIGNOFF PASS for `rxfe` (30 passed),
+`rxfe-eco1` (31), `rxfe4` (30), `rxfe4-lp` (30), `rxfe-eco2` (31) and
+`rxfe4-eco2` (31), with their own checks, views and the stricter antenna deck
+on `rxfe4-lp` and `rxfe4-lp-eco2` passed (run record rxfe4-lp memory input
+diodes). `rxfe4-lp-eco2` failed one check, `record`, with the other 30
+passed: 4abf66d's `runs/signoff.csv` still held release 2.2's figures of that
+level (16,812 excepted endpoints against 16,804 now). The rows of its
+development sign-off (SIGNOFF PASS, 30 passed, `--record`) were committed
+after it, and no clean run of a commit that holds them has been made. The
+final DEFs of release 1.0 (1d34be9f), 1.1 (519f9694), 2.0 (f5c92a18) and of
+`rxfe-eco2` (f83a65c7) and `rxfe4-eco2` (e9f019ca) are byte for byte those
+signed off before, although the release 1.1 patch script and `rxfe4`'s ECO
+round script changed (settings that only `rxfe4-lp` sets). `rxfe4-lp`'s final
+DEF is now 0ffd6a1b and `rxfe4-lp-eco2`'s 4864b6db (release 2.1 and 2.2:
+035f24fd and 37a5a5c0). `signoff/pending` is empty, since the current
+commit holds the level's new figures.
+
+**Release 2.3: antenna diodes at the memories of `rxfe4-lp`.** The stricter
+antenna deck counts the metal inside the SRAMs and counts a driver or diode
+only from the metal that joins it. On release 2.1's GDS it read 223.8 against
+200 on Metal3 at the extension head memory's `A_ADDR[5]`, and a run of the
+deck on a clean checkout of f9a992d found the same net over the rule in
+`rxfe4-lp-eco2` (225). `check_antennas`, in the flow and in
+sign-off, does not count the macro's metal and found nothing. The variant's
+shift round now puts a diode beside every SRAM input pin that logic drives
+(349), and ECO 2 is made again on the new database, where the patch gives a
+new driver of a net that must go round a macro a larger drive and each load
+across the macro a diode (for `rxfe4-lp` only). The deck runs in
+`make signoff` on both GDS files and leaves two gates of one flip-flop at
+201.8, which its rule lets stand up to 220. Setup improved to +0.180 ns and
+hold to +0.099 ns, power is 93.73 mW against 93.71 mW, and function, ports
+and abstract are unchanged (run record rxfe4-lp memory input diodes).
 
 **Release 2.2: ECO 2 on every shipped level.** A `STATUS` read at the edge
 after a completing sweep returned `SWEEP_BUSY` and `SWEEP_DONE` both low, as
@@ -111,9 +133,13 @@ Still open:
   that way and left 830 violations, mostly Metal2 shorts against kept wiring,
   so the variant's flow does not use it (run record rxfe4-lp route 1). A
   clock gate for each FIFO word (about 1.1 mW more) is not in the change set,
-  because the testbench failed on the RTL as Yosys reads it. The stricter
-  antenna deck was not run on its GDS, and the two mutants that survive in
-  `rxfe4` survive in it too.
+  because the testbench failed on the RTL as Yosys reads it. The two mutants
+  that survive in `rxfe4` survive in it too.
+- The stricter antenna deck runs in `make signoff` on the GDS of `rxfe4-lp`
+  and `rxfe4-lp-eco2` only. It was not run on `rxfe`, its ECOs or
+  `rxfe4-eco2` in release 2.3, and `rxfe4`'s last run was for release 2.0.
+  Two gates of one scan flip-flop at the west edge read 201.8 against 200 on
+  `rxfe4-lp` and `rxfe4-lp-eco2`, which the deck's rule lets stand up to 220.
 - ECO 2 routes its touched nets on Metal2 to Metal4 only, and its patch
   repair reads the func and capture constraints, not shift's, as release
   1.1's does. Its gate-level change is written by a script for this one term
@@ -185,58 +211,61 @@ commit's flow rebuilds byte for byte.
 | OCC: two full-width pulses per capture, none under 45% | pass | 754 captures at slow and at fast, narrowest phase 49.8% | met |
 | Power, workload activity, typical | none | 99.4 mW | |
 
-## rxfe4-lp targets, release 2.1
+## rxfe4-lp targets, release 2.3
 
 `rxfe4-lp` is `rxfe4` with its own change set (`rxfe4/rxfe4_lp.patch`: clock
 gates for the coefficients, the rank memory's read register, the FIFO offset
 and the register port's pulses), its own clock trees, and its own additions
 to the route and ECO rounds (specification, Low-power variant rxfe4-lp). Its
-sign-off configuration holds `rxfe4`'s limits and its power goal. Release
-figures from run rxfe4-lp-route-3 (flow of commit 17f2aac), whose final DEF
-(md5 035f24fd) the release commit's flow rebuilds byte for byte; the two
-earlier passes, rxfe4-lp-route-1 (flow of commit 10be487) and
-rxfe4-lp-route-2 (flow of commit 0722b36), were not signed off. The power
-breakdown before and after is in the run records rxfe4-lp breakdown and
-rxfe4-lp route 3.
+sign-off configuration holds `rxfe4`'s limits and its power goal. Release 2.3
+figures are from run rxfe4-lp-route-4 (flow of commit 4abf66d, run record
+rxfe4-lp memory input diodes), whose final DEF (md5 0ffd6a1b) the clean
+checkout rebuilt byte for byte; release 2.1's from rxfe4-lp-route-3 (run
+record rxfe4-lp route 3, which also gives the two earlier passes). The power
+breakdown by unit is in the run records rxfe4-lp breakdown and rxfe4-lp
+route 3 and was not measured again.
 
-| Target | Limit | rxfe4 2.0 | rxfe4-lp-route-1 | rxfe4-lp-route-2 | rxfe4-lp-route-3 (2.1) | |
-| --- | --- | --- | --- | --- | --- | --- |
-| Power, workload activity, typical | <= 94.4 mW | 99.354 mW | 93.658 mW | 93.637 mW | 93.705 mW (-5.7%) | met |
-| of which clock network / sequential / combinational / macros | | 12.37 / 23.16 / 17.88 / 45.94 mW | 7.39 / 22.34 / 17.99 / 45.94 mW | 7.36 / 22.34 / 18.00 / 45.94 mW | 7.40 / 22.35 / 18.02 / 45.94 mW | |
-| Clusters 0 to 3 / hb_decim / cdc_fifo / rank engine | | 17.64, 16.12, 17.66, 15.88 / 10.43 / 3.55 / 0.89 mW | | 17.11, 15.32, 16.97, 15.43 / 9.65 / 2.89 / 0.19 mW | 17.12, 15.32, 16.98, 15.43 / 9.66 / 2.89 / 0.20 mW | |
-| Setup, func and capture, slow, 5% OCV | >= 0 (aim +0.129 ns) | +0.130 ns | +0.125 ns | +0.114 ns | +0.156 ns | met |
-| Setup, shift | >= 0 | +3.103 ns | +2.878 ns | +4.014 ns | +2.848 ns (sign-off, `rst_adc_n` to an adc register) | met |
-| Hold, every mode | >= 0 (aim +0.080 ns) | +0.080 ns | +0.068 ns (fast) | +0.088 ns (fast) | +0.093 ns (fast) | met |
-| Core clock insertion, every mode, slow | <= 2.7 ns (aim 2.6 ns) | 2.470 / 2.478 ns | 2.632 / 2.662 ns | 2.311 / 2.340 ns | 2.294 / 2.328 ns (func / shift) | met |
-| Core clock skew, SRAM clock pins included | <= 0.6 ns (aim 0.583, open aim 0.50) | 0.583 ns | 0.827 ns | 0.500 ns | 0.479 ns (slow), 0.196 ns (fast) | met |
-| Clock slew at register clock pins, typical | <= 150 ps | met | 304 ps on 73 of 4,466 pins | 134.9 ps | 134.0 ps | met |
-| Slew, capacitance, fanout | 0 misses | 0 | fanout 10 on one trunk buffer, slew 2.559 ns on three pins | slew 2.585 ns on four pins of one net across the rank memory (limit 2.507 ns) | 0 | met |
-| ADC clock insertion and skew, slow (aim: no worse than 2.0) | 2.7 / 0.6 ns | 1.535 / 0.187 func, 2.267 / 0.187 shift | 1.456 / 0.129 func, 2.158 / 0.129 shift | 1.456 / 0.132 func, 2.161 / 0.132 shift | 1.457 / 0.131 func, 2.166 / 0.131 shift | met |
-| Static IR drop per rail | <= 3% | 0.09% | | 0.107% | 0.107% VDD, 0.078% VSS | met |
-| Abstract equal to release 2.0's | no difference | | no difference | no difference | no difference (six antenna notes) | met |
-| Liberty arcs moved over 0.10 ns (printed, not a limit) | | | 1,398, at most 1.62 ns | 1,309, at most 1.26 ns | 1,382, at most 1.149 ns | |
-| Global-route overflow, DRC | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
-| Routing shorts, LVS | 0, clean | 0, clean | 0, clean | one Metal5 short to VSS over the rank memory | 0, clean | met |
+| Target | Limit | rxfe4 2.0 | rxfe4-lp-route-3 (2.1) | rxfe4-lp-route-4 (2.3) | |
+| --- | --- | --- | --- | --- | --- |
+| Power, workload activity, typical | <= 94.4 mW | 99.354 mW | 93.705 mW (-5.7%) | 93.728 mW (-5.7%) | met |
+| of which clock network / sequential / combinational / macros | | 12.37 / 23.16 / 17.88 / 45.94 mW | 7.40 / 22.35 / 18.02 / 45.94 mW | 7.40 / 22.35 / 18.03 / 45.94 mW | |
+| Setup, func and capture, slow, 5% OCV | >= 0 (aim +0.129 ns) | +0.130 ns | +0.156 ns | +0.180 ns | met |
+| Setup, shift | >= 0 | +3.103 ns | +2.848 ns | +2.869 ns (`rst_adc_n` to an adc register) | met |
+| Hold, every mode | >= 0 (aim +0.080 ns) | +0.080 ns | +0.093 ns (fast) | +0.099 ns (fast) | met |
+| Core clock insertion, every mode, slow | <= 2.7 ns (aim 2.6 ns) | 2.470 / 2.478 ns | 2.294 / 2.328 ns (func / shift) | 2.303 / 2.335 ns (func / shift) | met |
+| Core clock skew, SRAM clock pins included | <= 0.6 ns (aim 0.583, open aim 0.50) | 0.583 ns | 0.479 ns (slow), 0.196 ns (fast) | 0.478 ns (slow), 0.193 ns (fast) | met |
+| Clock slew at register clock pins, typical | <= 150 ps | met | 134.0 ps | 137.4 ps | met |
+| Slew, capacitance, fanout | 0 misses | 0 | 0 | 0 | met |
+| ADC clock insertion and skew, slow (aim: no worse than 2.0) | 2.7 / 0.6 ns | 1.535 / 0.187 func, 2.267 / 0.187 shift | 1.457 / 0.131 func, 2.166 / 0.131 shift | 1.458 / 0.132 func, 2.166 / 0.132 shift | met |
+| Static IR drop per rail | <= 3% | 0.09% | 0.107% VDD, 0.078% VSS | 0.107% VDD, 0.078% VSS | met |
+| Abstract equal to release 2.0's | no difference | | no difference (six antenna notes) | no difference (six antenna notes) | met |
+| Liberty arcs moved over 0.10 ns (printed, not a limit) | | | 1,382, at most 1.149 ns | 1,373, at most 1.187 ns | |
+| Stricter antenna deck on the block's GDS | ratio <= 220 | no item | 223.8 on Metal3, inside the extension head memory (not met) | 201.8 (two gates of one flip-flop) | met |
+| Global-route overflow, DRC | 0 | 0, 0 | 0, 0 | 0, 0 | met |
+| Routing shorts, LVS | 0, clean | 0, clean | 0, clean | 0, clean | met |
 
-## Release 2.2 targets (ECO 2)
+## ECO 2 targets, releases 2.2 and 2.3
 
 Each ECO 2 level is signed off by its own configuration
 (`signoff/rxfe_eco2.toml`, `signoff/rxfe4_eco2.toml`,
 `signoff/rxfe4_lp_eco2.toml`) with its level's limits, its level's goals and a
 frozen table against its level's final database, and by
-`make LEVEL-eco2-own-checks`. Figures from the sign-off runs with `--record`
-of commit f1d24bd's flow (run record ECO 2); the clean checkout rebuilt the
-same final DEFs.
+`make LEVEL-eco2-own-checks`. Figures of `rxfe-eco2` and `rxfe4-eco2` are
+from the sign-off runs with `--record` of commit f1d24bd's flow (run record
+ECO 2), those of `rxfe4-lp-eco2` from run rxfe4-lp-eco2-2 of release 2.3
+(flow of commit 4abf66d, run record rxfe4-lp memory input diodes). The clean
+checkout rebuilt the same final DEFs.
 
 | Target | Limit | rxfe-eco2 | rxfe4-eco2 | rxfe4-lp-eco2 | |
 | --- | --- | --- | --- | --- | --- |
-| Setup, func and capture, slow, 5% OCV | >= 0 | +0.090 ns | +0.130 ns | +0.152 ns | met |
-| Setup, shift | >= 0 | +3.233 ns | +3.103 ns | +2.848 ns | met |
-| Hold, every mode, fast | >= 0 | +0.077 ns | +0.080 ns | +0.093 ns | met |
-| Core clock insertion func / shift, skew, slow | <= 2.7 / 0.6 ns | 2.565 / 2.579, 0.547 ns | 2.470 / 2.478, 0.583 ns | 2.294 / 2.328, 0.479 ns | met |
-| Power, workload, typical | none, 94.4 mW for rxfe4-lp | 80.82 mW | 99.36 mW | 93.71 mW | met |
+| Setup, func and capture, slow, 5% OCV | >= 0 | +0.090 ns | +0.130 ns | +0.180 ns | met |
+| Setup, shift | >= 0 | +3.233 ns | +3.103 ns | +2.869 ns | met |
+| Hold, every mode, fast | >= 0 | +0.077 ns | +0.080 ns | +0.099 ns | met |
+| Core clock insertion func / shift, skew, slow | <= 2.7 / 0.6 ns | 2.565 / 2.579, 0.547 ns | 2.470 / 2.478, 0.583 ns | 2.303 / 2.335, 0.478 ns | met |
+| Power, workload, typical | none, 94.4 mW for rxfe4-lp | 80.82 mW | 99.36 mW | 93.73 mW | met |
 | Static IR drop, VDD | <= 3% | 0.091% | 0.090% | 0.107% | met |
 | DRC, LVS, antennas, routing | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
+| Stricter antenna deck on the block's GDS | ratio <= 220 | not run | not run | 201.8 (225 at release 2.2) | met where run |
 | Frozen: ports, pins, outline, placement, clock tree, Metal5 and above | unchanged | unchanged | unchanged | unchanged | met |
 | Cells moved / nets rerouted | 0 / the touched nets | 0 / 20 | 0 / 19 | 0 / 18 | met |
 | STATUS read at every edge around the end of a sweep (bench, search run) | busy or done | pass, fails without the mend | pass, fails without the mend | pass, fails without the mend | met |
@@ -253,7 +282,7 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `.ci/run` | the test command: model tests, `signoff --only lock,design,bench` on release 1.0, `--only lock,design,bench,mutants,coverage` on the shipped design of each level (ECO 2 on release 1.1, on `rxfe4` and on `rxfe4-lp`), the `rxfe4` top elaborated with four clusters and refused with three, the flow of each level through global placement with its checks, and the early sign-off of each; two lanes run side by side and it prints how many of the twelve steps passed and failed |
 | `make final` | release 1.0: synthesis to GDS in `build/flow/`, each stage redone when its inputs' content changes |
 | `make eco-final` | release 1.1: the patched copy, its synthesis, the proven patch of the release 1.0 database, the route of the touched nets and the final views in `build/eco1/` |
-| `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO, `rxfe4`, `rxfe4-lp`, and ECO 2 on the last three), the `signoff` command on each of the seven, the project's own checks on every ECO, `rxfe4` and `rxfe4-lp` database, the hand-off views of every block with their checks, the comparison of `rxfe4-lp`'s views with `rxfe4`'s and of each ECO 2 level's with its own level's, and the final DEFs of the releases against their signed-off checksums; two sign-offs run at a time, and the whole target took 203 minutes on 15 cores |
+| `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO, `rxfe4`, `rxfe4-lp`, and ECO 2 on the last three), the `signoff` command on each of the seven, the project's own checks on every ECO, `rxfe4` and `rxfe4-lp` database, the stricter antenna deck on the GDS of `rxfe4-lp` and `rxfe4-lp-eco2`, the hand-off views of every block with their checks, the comparison of `rxfe4-lp`'s views with `rxfe4`'s and of each ECO 2 level's with its own level's, and the final DEFs of the releases against their signed-off checksums; two sign-offs run at a time, and the whole target took 203 minutes on 15 cores for release 2.2 (release 2.3's run, beside other work, took over four hours) |
 | `make rxfe-eco2-final`, `make rxfe4-eco2-final`, `make rxfe4-lp-eco2-final` | release 2.2, ECO 2 on each shipped level: the patched copy and its synthesis, the gate-level change written into the level's netlist and proved equal to it, the proven patch of the level's final database, the route of the touched nets and the final views in `build/eco2/LEVEL/` |
 | `make LEVEL-eco2-own-checks`, `make LEVEL-eco2-views`, `make LEVEL-eco2-compare` | on an ECO 2 level (`rxfe`, `rxfe4`, `rxfe4-lp`): the own checks below, the patch proved against the new synthesis, the frozen list, the wiring comparison and the bench failing without the mend; its hand-off views in `build/eco2/LEVEL/views/`; its abstract and Liberty views against its own level's |
 | `make rxfe4-final` | `rxfe4`: the patched copy, its synthesis and the flow to GDS in `build/rxfe4/flow/` |
@@ -268,7 +297,7 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make views` | GDS, LEF abstract, Liberty per mode and corner, netlist, SPEF and SDC of release 1.1 in `build/views/`, with their checks |
 | `make rxfe4-views` | the same views of `rxfe4` from its finished run in `build/rxfe4/views/`, with their checks; `make rxfe4-check-views-bad` shows each check failing on its bad input |
 | `make rxfe4-lp-compare-abstract`, `make rxfe4-lp-compare-liberty` | the abstract and the Liberty views of `rxfe4-lp` in `build/rxfe4_lp/views/` against those of release 2.0 in `build/rxfe4/views/`; the `-bad` targets show each comparison on its bad inputs |
-| `make rxfe4-antenna-strict` | the stricter copy of the kit's antenna deck on `rxfe4`'s GDS (about 12 minutes), failing on a ratio over 1.1 times its limit |
+| `make rxfe4-antenna-strict` | the stricter copy of the kit's antenna deck on `rxfe4`'s GDS (about 12 minutes), failing on a ratio over 1.1 times its limit; `make rxfe4-lp-antenna-strict` and `make rxfe4-lp-eco2-antenna-strict` run it on the GDS of `rxfe4-lp` and `rxfe4-lp-eco2`, and `make rxfe4-antenna-strict-bad` shows it failing on its bad inputs |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
 ## Documents
