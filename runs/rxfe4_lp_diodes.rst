@@ -277,9 +277,18 @@ Parts in the order they ended:
       SIGNOFF PASS rxfe4-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
    rxfe4-lp-own-checks: passed in 312 s
    rxfe4-lp-eco2-antenna: passed in 4 s
+   rxfe4-lp-eco2: FAILED in 2631 s,
+      SIGNOFF FAIL rxfe4-lp-eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   rxfe4-lp-eco2-own-checks: passed in 349 s
+   rxfe4-lp-eco2-views: passed in 55 s
+   rxfe4-lp-compare: passed in 6 s
+   eco2-compare: passed in 5 s
+   release-defs: passed in 4 s
 
-The last part found its report up to date, since the deck had been run by
-hand on the same GDS in the clean build (1,079 s, ``ANTENNA STRICT PASS``,
+The target ended after 246 minutes with 29 of its 30 parts passed and
+``make: *** [Makefile:182: signoff] Error 1``. The ``rxfe4-lp-eco2-antenna``
+part found its report up to date, since the deck had been run by hand on the
+same GDS in the clean build (1,079 s, ``ANTENNA STRICT PASS``,
 worst 201.8).
 
 The sign-off of ``rxfe4-lp-eco2`` in the clean build, run by hand with the

@@ -24,8 +24,9 @@ commit is 4abf66d. One `make signoff` from a clean checkout of it rebuilt all
 seven configurations to GDS, every final DEF matching
 `signoff/release_defs.md5`, and gave SIGNOFF PASS for `rxfe` (30 passed),
 `rxfe-eco1` (31), `rxfe4` (30), `rxfe4-lp` (30), `rxfe-eco2` (31) and
-`rxfe4-eco2` (31), with their own checks, views and the stricter antenna deck
-on `rxfe4-lp` and `rxfe4-lp-eco2` passed (run record rxfe4-lp memory input
+`rxfe4-eco2` (31), and 29 of its 30 parts passed, every own check, view,
+view comparison and the stricter antenna deck on `rxfe4-lp` and
+`rxfe4-lp-eco2` among them (run record rxfe4-lp memory input
 diodes). `rxfe4-lp-eco2` failed one check, `record`, with the other 30
 passed: 4abf66d's `runs/signoff.csv` still held release 2.2's figures of that
 level (16,812 excepted endpoints against 16,804 now). The rows of its
@@ -282,7 +283,7 @@ Python with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `.ci/run` | the test command: model tests, `signoff --only lock,design,bench` on release 1.0, `--only lock,design,bench,mutants,coverage` on the shipped design of each level (ECO 2 on release 1.1, on `rxfe4` and on `rxfe4-lp`), the `rxfe4` top elaborated with four clusters and refused with three, the flow of each level through global placement with its checks, and the early sign-off of each; two lanes run side by side and it prints how many of the twelve steps passed and failed |
 | `make final` | release 1.0: synthesis to GDS in `build/flow/`, each stage redone when its inputs' content changes |
 | `make eco-final` | release 1.1: the patched copy, its synthesis, the proven patch of the release 1.0 database, the route of the touched nets and the final views in `build/eco1/` |
-| `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO, `rxfe4`, `rxfe4-lp`, and ECO 2 on the last three), the `signoff` command on each of the seven, the project's own checks on every ECO, `rxfe4` and `rxfe4-lp` database, the stricter antenna deck on the GDS of `rxfe4-lp` and `rxfe4-lp-eco2`, the hand-off views of every block with their checks, the comparison of `rxfe4-lp`'s views with `rxfe4`'s and of each ECO 2 level's with its own level's, and the final DEFs of the releases against their signed-off checksums; two sign-offs run at a time, and the whole target took 203 minutes on 15 cores for release 2.2 (release 2.3's run, beside other work, took over four hours) |
+| `make signoff` | every level to GDS (release 1.0, the release 1.1 ECO, `rxfe4`, `rxfe4-lp`, and ECO 2 on the last three), the `signoff` command on each of the seven, the project's own checks on every ECO, `rxfe4` and `rxfe4-lp` database, the stricter antenna deck on the GDS of `rxfe4-lp` and `rxfe4-lp-eco2`, the hand-off views of every block with their checks, the comparison of `rxfe4-lp`'s views with `rxfe4`'s and of each ECO 2 level's with its own level's, and the final DEFs of the releases against their signed-off checksums; two sign-offs run at a time, and the whole target took 203 minutes on 15 cores for release 2.2 (release 2.3's run, beside other work, took 246 minutes) |
 | `make rxfe-eco2-final`, `make rxfe4-eco2-final`, `make rxfe4-lp-eco2-final` | release 2.2, ECO 2 on each shipped level: the patched copy and its synthesis, the gate-level change written into the level's netlist and proved equal to it, the proven patch of the level's final database, the route of the touched nets and the final views in `build/eco2/LEVEL/` |
 | `make LEVEL-eco2-own-checks`, `make LEVEL-eco2-views`, `make LEVEL-eco2-compare` | on an ECO 2 level (`rxfe`, `rxfe4`, `rxfe4-lp`): the own checks below, the patch proved against the new synthesis, the frozen list, the wiring comparison and the bench failing without the mend; its hand-off views in `build/eco2/LEVEL/views/`; its abstract and Liberty views against its own level's |
 | `make rxfe4-final` | `rxfe4`: the patched copy, its synthesis and the flow to GDS in `build/rxfe4/flow/` |
